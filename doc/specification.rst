@@ -62,32 +62,48 @@ the 5x5 window of rows y-2 to y+2 and columns x-2 to x+2. Window positions
 outside the stripe (a row below 0 or at H and above, a column below 0 or at W
 and above) are masked: they add nothing to any sum.
 
-The pipeline takes one *advance* for each input pair, for each pad slot and for
-each flush slot:
+Every stage of the pipeline moves together on an *advance*, which is every
+rising edge of ``clk`` at which the advance enable is high. The advance enable
+is low only while the output skid buffer is too full to take what is in
+flight (section 4.6), so with ``out_ready`` high every cycle is an advance.
+Each advance brings one slot into the input register:
 
-* After the last pair of every line the stripe controller inserts 2/LANES pad
-  advances (one with two lanes), and one more when W = 2. A pad is column pair
-  p = W/2 (and W/2 + 1) and holds no pixels.
-* After the last line of a frame it inserts two flush rows, rows H and H+1,
-  each of W/2 pair advances and its pad. Flush rows hold no pixels.
+* an input pair, when one is taken on that edge;
+* a pad slot: after the last pair of every line the stripe controller inserts
+  2/LANES pad slots (one with two lanes), and one more when W = 2. A pad is
+  column pair p = W/2 (and W/2 + 1) and holds no pixels;
+* a flush slot: after the last line of a frame the controller inserts two
+  flush rows, rows H and H+1, each of W/2 pair slots and its pad. Flush rows
+  hold no pixels;
+* an empty slot, when none of these is available. An empty slot completes no
+  center, makes no line-store access and does not move the window's column
+  history.
 
-An advance that brings pair p of row r into the input register completes
-centers (r-2, 2p-2) in lane 0 and (r-2, 2p-1) in lane 1 when r >= 2 and
-p >= 1 and 2p - 2 < W. Every other advance completes no center and produces no
-output. Each frame of W x H pixels takes (H + 2) x (W/2 + 1) advances, one
-more a row when W = 2, and gives exactly W x H / 2 output pairs.
+Pairs, pads and flush slots are the *tokens* of the window. A token that
+brings pair p of row r into the input register completes centers (r-2, 2p-2)
+in lane 0 and (r-2, 2p-1) in lane 1 when r >= 2, p >= 1 and 2p - 2 < W. Every
+other token completes no center and produces no output. Each frame of W x H
+pixels takes (H + 2) x (W/2 + 1) tokens, one more a row when W = 2, and gives
+exactly W x H / 2 output pairs.
 
 2.3 Latency
 -----------
 
 The result of a center leaves the output register exactly 35 advances after
-the advance that brought the center's completing pair (or pad, or flush slot)
-into the input register. The input register is stage s01 and the output
-register stage s36. With ``out_ready`` held high and no pause in the input,
-advances and cycles are the same, so the result of center (y, x) is taken by
-the downstream block 36 rising edges after the edge that took the pair holding
-column x+2 of row y+2 (x even) or x+1 of row y+2 (x odd). That count is the
-latency, 36 cycles, and it is the same for every pixel, borders included.
+the advance that brought its completing token into the input register. The
+input register is stage s01 and the output register stage s36. Empty slots
+travel as bubbles, so a pause in the input delays no result that is already
+in the pipeline, and the last results of a frame leave without waiting for
+the next frame.
+
+With ``out_ready`` held high every cycle is an advance, and the latency is 36
+rising edges from the edge that took the completing token into the input
+register to the edge at which the downstream block takes the result. For an
+interior center (y, x) the completing token is the input pair that holds
+column x+2 of row y+2. For the last center pair of a line it is the line's
+first pad, which enters one edge after the line's last pair, and for the last
+two rows it is the matching slot of a flush row. The latency is the same for
+every pixel, borders included.
 
 2.4 Throughput
 --------------
@@ -170,14 +186,20 @@ SLW     sum of LW                    29
 ----------------------------------
 
 The least-squares fit W = a*L + b has the denominator D and the numerators Na
-and Nb below. All three are formed exactly from the full-width sums before any
-normalization.
+and Nb below, so that a = Na/D and b = Nb/D. The fitted white at the center,
+whose luma is Lc, is a*Lc + b = Nw/D. D, Na, Nb and Nw are all formed exactly
+from the full-width sums before any normalization.
 
 .. code-block:: text
 
    D  = n*SLL - SL*SL            0 <= D < 2^32
    Na = n*SLW - SL*SW            signed, |Na| < 2^32
    Nb = SLL*SW - SL*SLW          signed, |Nb| < 2^46
+   Nw = Nb + Na*Lc               signed, |Nw| < 2^47
+
+The slope and offset are never formed on their own. A steep fit with a large
+offset of the opposite sign would otherwise lose the fitted white to the
+saturation of either, while Nw/D stays within range whenever the fit does.
 
 The fit is valid when D > 0. The color ratios are valid when SW > 0. In the
 reciprocal and the cofactors a zero D or SW is replaced by 1:
@@ -212,7 +234,7 @@ The product of two mantissas is renormalized to 18 bits by truncation:
 3.6 Shared reciprocal
 ---------------------
 
-One reciprocal serves all five quotients of a lane. It is the reciprocal of
+One reciprocal serves all four quotients of a lane. It is the reciprocal of
 P = Dp * Sp:
 
 .. code-block:: text
@@ -235,13 +257,13 @@ Newton step refines it:
    y  = min(y1, 2^18 - 1)
 
 The seed table is a constant of the design and is listed by the reference
-model. Because 2^36 - t = 2^35 + d with |d| < 2^28, the Newton step can be
-built as y0 + ((y0 * d) >> 35), which gives the same y1.
+model. Because 2^36 - t = 2^35 + d with the magnitude of d below 2^28, the
+Newton step can be built as y0 + ((y0 * d) >> 35), which gives the same y1.
 
 3.7 Quotients
 -------------
 
-Each quotient q = N * C / P is formed from a numerator N, a cofactor C and
+Each quotient N * C / P is formed from a numerator N, a cofactor C and
 the reciprocal:
 
 .. code-block:: text
@@ -258,20 +280,24 @@ the reciprocal:
        v  = min(v, 2^bits - 1)       if unsigned
        return -v if N < 0 else v
 
-The five quotients of a lane are listed below.
+The four quotients of a lane are listed below.
 
-======  ===========  ==========  ===========  ==================  ==========
-Name    N            Cofactor    Value        Format              Valid
-======  ===========  ==========  ===========  ==================  ==========
-a       Na           (mS, eS)    Na / Dp      signed 18, F = 14   D > 0
-b       Nb           (mS, eS)    Nb / Dp      signed 20, F = 2    D > 0
-kR      SR           (mD, eD)    SR / Sp      unsigned 18, F = 14 SW > 0
-kG      SG           (mD, eD)    SG / Sp      unsigned 18, F = 14 SW > 0
-kB      SB           (mD, eD)    SB / Sp      unsigned 18, F = 14 SW > 0
-======  ===========  ==========  ===========  ==================  ==========
+======  ===========  ==========  ===========  ===================  ==========
+Name    N            Cofactor    Value        Format               Valid
+======  ===========  ==========  ===========  ===================  ==========
+wq      Nw           (mS, eS)    Nw / Dp      signed 20, F = 2     D > 0
+kR      SR           (mD, eD)    SR / Sp      unsigned 18, F = 14  SW > 0
+kG      SG           (mD, eD)    SG / Sp      unsigned 18, F = 14  SW > 0
+kB      SB           (mD, eD)    SB / Sp      unsigned 18, F = 14  SW > 0
+======  ===========  ==========  ===========  ===================  ==========
 
-F is the number of fraction bits. Saturation applies to the magnitude, so a
-saturates at +/-(2^17 - 1) and b at +/-(2^19 - 1).
+F is the number of fraction bits. Saturation applies to the magnitude, so wq
+saturates at +/-(2^19 - 1). The fitted white is wq rounded to an integer and
+limited to the output range:
+
+.. code-block:: text
+
+   Wfit = min(16383, max(0, (wq + 2) >> 2))
 
 3.8 Mode select
 ---------------
@@ -291,7 +317,7 @@ complete real centers and select their mode in the same way.
 3.9 Reconstruction
 ------------------
 
-R, G, B, W and L below are the center pixel's raw values. The knee weight of a
+R, G, B and W below are the center pixel's raw values. The knee weight of a
 raw value v is
 
 .. code-block:: text
@@ -308,9 +334,9 @@ White is fitted first. Its blended value then drives the three colors:
 
 .. code-block:: text
 
-   Wfit = min(16383, max(0, (a*L + (b << 12) + 8192) >> 14))   if D > 0
-   Wfit = W                                                    otherwise
-   Wout = blend(W, Wfit, knee(W))
+   Wrec = Wfit     if D > 0
+   Wrec = W        otherwise
+   Wout = blend(W, Wrec, knee(W))
 
    Crec = min(16383, (Wout * kC + 8192) >> 14)   if SW > 0      C = R, G, B
    Crec = C                                      otherwise
@@ -396,6 +422,28 @@ The controller keeps one valid bit for each slot. All five are cleared at the
 start of a frame, and a slot's bit is set when a real row is written to it.
 A read slot whose bit is clear is masked, as is every flush row.
 
+4.6 Output handshake and advance enable
+---------------------------------------
+
+A result leaves on the rising edge at which ``out_valid`` and ``out_ready``
+are both high, and never otherwise. The output register (s36) and a skid
+buffer of two entries beside it hold the results that have reached the
+output. They are the only registers that use ``out_ready`` as it arrives.
+
+A registered copy of "a result was taken" feeds the occupancy count of the
+output register and the skid, and the advance enable is a register computed
+from that count: it stays high while at most two places are held. If a
+result is not taken at edge e, the registered copy shows it after e and the
+advance enable falls after e+1, so up to two more results can arrive at e and
+e+1. The two skid entries hold them, and no result is lost or repeated. With
+``out_ready`` held high the occupancy settles at two and one result leaves
+every cycle.
+
+``in_ready`` is a register output. It is high only when the advance enable
+will be high at the next edge, the controller expects an input pair (not a
+pad, flush or settings load) and the core is not in reset, so every pair that
+is taken enters the input register on that edge.
+
 5. Registers
 ============
 
@@ -404,3 +452,565 @@ the interface specification. Every setting that the core uses is a shadow
 copy. The core loads its shadow copy only at a frame boundary with the
 pipeline drained, so every stage of a pixel uses the settings of the pixel's
 own frame.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+The core runs on ``clk`` and the register file on ``pclk``. The two clocks are
+asynchronous to each other in every mode, and every crossing between them goes
+through the configuration and status handshakes of the Leopon-HRU Interface
+Specification, sections 4 and 5.
+
+The clocks are listed below with their periods in each mode.
+
+==========  =====================  ==========  ====================================
+Clock       ``func``               ``shift``   Registers
+==========  =====================  ==========  ====================================
+``clk``     709 ps (1.41 GHz)      5,000 ps    datapath, stripe controller, line
+                                               store, core side of the handshakes,
+                                               scan chains 0 to 14
+``pclk``    10,000 ps (100 MHz)    5,000 ps    register file, APB side of the
+                                               handshakes, scan chain 15
+==========  =====================  ==========  ====================================
+
+The modes are set by the two scan inputs as below.
+
+=========  ===========  =============  ==================================
+Mode       ``scan_en``  ``scan_mode``  Use
+=========  ===========  =============  ==================================
+``func``   0            0              normal operation
+``shift``  1            1              scan shift, both clocks at 200 MHz
+=========  ===========  =============  ==================================
+
+6.2 Corners and margins
+-----------------------
+
+Timing is closed at the corners and with the margins below, in both modes.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+Setup corner             SS, 0.63 V, 100 C, maximum RC
+Hold corners             SS with maximum RC, and FF (0.77 V, 0 C) with
+                         minimum RC
+Setup uncertainty        21 ps on every clock
+Hold uncertainty         8 ps on every clock
+On-chip variation        5% early and late on cells and nets
+SRAM derate              10% early and late on the ``fakeram7_256x256``
+                         instances, which have a typical-only view
+Port driver and load     ``BUFx2_ASAP7_75t_R``, 4 fF
+=======================  ==================================================
+
+Every figure that rests on the SRAM timing or power view is an estimate,
+because the kit gives that view at the typical corner only.
+
+6.3 Clock gating
+----------------
+
+Every register of the core passes exactly two clock-gate levels between the
+``clk`` pin and its clock pin. All gates are instances of the clock-gate
+wrapper on one ICG cell, so the tree can balance gated and free-running
+branches and place the port registers at the mean arrival.
+
+The branches of the core clock are listed below.
+
+===============  ======================  ===========================  =======================================
+Branch           Level 1                 Level 2                      Registers
+===============  ======================  ===========================  =======================================
+Datapath         root gate               stage gate, advance and      stage data registers s02 to s35,
+                                         valid (and mode in solver    output register and skid buffer
+                                         and reconstruction math)
+Valid and mode   root gate               stage gate, advance          valid and mode bits of every stage
+SRAM             root gate               macro gate, access enable    the ten macro clock pins
+Free-running     always-enabled gate     always-enabled gate          input register s01, counters, advance
+                                                                      enable, skid occupancy, gate enable
+                                                                      logic, handshake state, shadow
+                                                                      registers, synchronizers
+===============  ======================  ===========================  =======================================
+
+The root gate is placed next to the ``clk`` pin. It closes when no valid
+pixel, pad or flush advance is in the pipeline and no result waits in the
+output register or skid buffer, so that the datapath, the line store and the
+solver take no clock edge in blanking. Its enable comes from registers only,
+never from a port (section 6.6). The free-running input register's valid bit
+opens the gate for the next edge, so the first pair after blanking finds the
+pipeline clocked.
+
+The advance enable ``adv`` is a register computed from the skid occupancy and
+a registered copy of ``out_ready``. It is delivered as parallel clones, so no
+copy drives more than 32 gate enables.
+
+Each SRAM macro has its own gate, enabled by its access enable, so a macro
+that is neither read nor written in a cycle takes no edge. A leaf buffer
+drives each macro clock pin from within 20 um of it. The macro clock pins
+are taken off the tree's macro branch and hung on the gated register tree,
+so macros and registers are balanced together.
+
+Every gate enable that can close includes the synchronized core reset, so
+every gate is open while the core is in reset and the synchronous resets
+reach every control register whatever the traffic. Every gate also passes
+the clock while ``scan_en`` is high, so all chains shift in ``shift``.
+
+Datapath registers have no reset. Control registers use the synchronized
+reset synchronously. Only the reset synchronizers have asynchronous reset
+flops, and they are kept out of the scan chains.
+
+6.4 Resets
+----------
+
+``rst_n`` resets the core and ``presetn`` the register file. Each is
+asserted and released through its own reset synchronizer, and each port's
+ready falls one edge before the logic behind it enters reset. What each
+reset alone does and each reset's minimum length in cycles of both clocks
+are given in the Leopon-HRU Interface Specification, sections 6.2 to 6.5.
+While ``scan_mode`` is high both synchronizers hold their reset inactive.
+
+6.5 Clock tree targets
+----------------------
+
+The tree is built to the targets below at every corner of section 6.2, SRAM
+clock pins included.
+
+=================================  ============================================
+Target                             Value
+=================================  ============================================
+Port register arrival              within 30 ps of the mean register arrival
+Clock slew at clock pins           60 ps at most at the typical corner
+Insertion delay of ``clk``         350 ps at most at SS (section 6.6)
+SRAM leaf buffer                   within 20 um of the macro clock pin
+SRAM pin hold                      about 50 ps at every corner, met by
+                                   buffers in the channel rows
+=================================  ============================================
+
+The sign-off bar on port registers is 5% of the period or 30 ps, and the
+smaller figure is taken here. One ICG level costs about 45 to 80 ps at SS
+(``ICGx2`` in the SS Liberty, 20 to 40 ps input slew and 12 to 23 fF load),
+so a port register that passes one level fewer than the mean falls outside
+the bar, and the s01 to s02 paths lose the same amount of hold margin at FF.
+This is why the free-running branch carries two always-enabled gates.
+
+A band leaf net of about 90 um and 25 fF on M5 gives a slew near 125 ps
+at an SRAM clock pin (an estimate from the wire's RC). The leaf buffer within
+20 um brings it under the 60 ps bar.
+
+6.6 Port budgets
+----------------
+
+The pixel ports are budgeted 320 ps in and 285 ps out in ``func``, both
+counted from the mean clock arrival at the registers. The budgets leave the
+block the windows below.
+
+==============================  =========  =========
+Item                            Input      Output
+==============================  =========  =========
+Period                          709 ps     709 ps
+Setup uncertainty               21 ps      21 ps
+Outside budget                  320 ps     285 ps
+Window inside the block         368 ps     403 ps
+Port register skew (worst)      30 ps      30 ps
+OCV on a 300 ps clock branch    15 ps      15 ps
+Left for buffer, wire, logic    323 ps     358 ps
+==============================  =========  =========
+
+On the input side the window covers the port buffer, the wire to the s01
+register and the fanout of ``in_valid`` and ``out_ready``. ``out_ready`` goes
+only to the output register and the skid buffer beside it. On the output side
+it covers clock-to-output, the AND of each ready with its reset synchronizer's
+port ready, the wire and the port buffer. Every port is driven from or into a
+register, so both windows keep wide margins. The input hold check has a
+minimum input delay of 0 ps, so an input path must be at least the port
+register's lateness (up to 30 ps) plus 8 ps plus the register's hold time at
+FF, and short input paths can need hold buffers.
+
+Because the budgets count from the mean arrival, the block's own insertion
+delay moves the reference with the registers and does not shrink the windows,
+as long as every register sees the same delay. The root gate's delay, and that
+of the second level, must therefore be absorbed into the tree equally on every
+branch, which the two-level rule of section 6.3 does. The whole insertion
+delay, root gate included, is then seen only at the top, where the SoC tree
+balances ``clk`` at the block's registers against the neighbours'
+(Leopon-HRU Integration Notes, section 2).
+
+The root gate itself is the exception. It sits near the ``clk`` pin, so its
+clock arrives about one insertion delay I ahead of the registers, and every
+path into its enable loses I. With an estimated 140 ps for wire, input logic
+and gate setup, an enable from the ``in_valid`` port would have
+
+.. code-block:: text
+
+   709 - 21 - 320 - 1.05 * I - 140  =  228 - 1.05 * I  ps
+
+which is negative for I above 217 ps, while the tree of a block of this size
+is estimated near 300 ps. An enable from a register has
+
+.. code-block:: text
+
+   709 - 21 - 1.05 * I  ps
+
+for clock-to-output, the enable logic and the gate setup, which is 320 ps at
+the 350 ps insertion cap of section 6.5. This is why the root gate's enable is
+formed from registers only.
+
+APB ports are budgeted 5,000 ps each way against ``pclk`` in ``func``. In
+``shift`` every port, scan ports included, is budgeted at half the 5,000 ps
+period (2,500 ps) each way, because a 5,000 ps APB budget leaves no time in
+a 5,000 ps period once the uncertainty is taken.
+
+Paths between ``clk`` and ``pclk`` are bounded by a maximum delay that
+ignores clock latency, with no hold check, and the reset inputs are bounded
+alike. The constraints give each bound its reason.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle whose height is 1.25 times its width. Its core
+area is the synthesized instance area, SRAMs included, divided by 0.62, which
+is the starting utilization as the floorplan tool computes it. The SRAMs
+count at their LEF size (33.25 x 84 um, 2,793 um2 each), not at their Liberty
+area. The width is snapped to the 0.054 um site and the height to whole rows
+of 0.27 um. The die adds a margin of 1.08 um on every side of the core.
+
+The starting estimate of 10,000 um2 of standard cells and 27,930 um2 of
+SRAMs gives the outline below. The first synthesis replaces it with the
+measured area, and every figure of section 7 is then recomputed by the same
+rules.
+
+=============================  ==============================================
+Figure                         Starting estimate
+=============================  ==============================================
+Synthesized area               37,930 um2
+Core area                      37,930 / 0.62 = 61,177 um2
+Core width W                   sqrt(61,177 / 1.25) = 221.238 um (4,097 sites)
+Core height H                  1.25 x W = 276.48 um (1,024 rows)
+Die                            223.398 x 278.64 um
+SRAM rows                      2 x 84 um
+Logic band height              108.46 um (402 rows)
+Logic band area                23,995 um2
+Cell utilization in the band   10,000 / 23,995 = 42%
+Channel area                   9,235 um2, for buffers and taps only
+=============================  ==============================================
+
+The channels set a floor on the width. Five macros and three channels of at
+least 16.2 um need W >= 166.25 + 3 x 16.2 = 214.85 um, a core of
+57,702 um2. Below 35,775 um2 of synthesized area (7,845 um2 of cells) the
+outline is therefore set by the channels, and the utilization falls below
+0.62.
+
+7.2 SRAM rows
+-------------
+
+The ten macros form two rows of five, one along the north edge and one along
+the south edge of the core, with the logic band between them. Slot k of the
+line store is the pair of macros in column k. The low half is in the north
+row and the high half in the south row, so the half select of slot k sits in
+the band between them.
+
+Each macro has its 523 signal pins on M4 along one 84 um edge. Read data
+takes the 37 um of that edge nearest the band, write data lies 40 to 77 um
+from the band, and address, write enable, chip enable and clock lie at the
+far end, 79 to 84 um from it. North macros are placed in R0 or MY and south
+macros in MX or R180, which puts the read data next to the band in both rows.
+Pin edges are paired across shared channels. Every macro has a halo of
+1.08 um.
+
+The macro columns of the starting outline are listed below (x from the
+core's west edge).
+
+========  ====================  =======  =======  ========  =======
+Column    x (um)                North    South    Pin edge  Channel
+========  ====================  =======  =======  ========  =======
+0         0.000 to 33.250       MY       R180     east      A
+1         52.636 to 85.886      R0       MX       west      A
+2         102.086 to 135.336    R0       MX       west      C
+3         135.336 to 168.586    MY       R180     east      B
+4         187.972 to 221.222    R0       MX       west      B
+========  ====================  =======  =======  ========  =======
+
+The south row spans y = 0 to 84 um and the north row y = 192.46 to
+276.46 um. Columns 2 and 3 abut back to back. The single channel C lies next
+to the middle of the core so that ``clk`` can enter there (section 7.5).
+
+7.3 Channels and escapes
+------------------------
+
+Channels A and B are each shared by two pin edges and carry 1,046 escapes in
+each row. Channel C serves one pin edge and carries 523. Channel C is held at
+the least width that gives 14 um rows inside the two halos (14 + 2 x 1.08 um,
+rounded up to the site), and A and B take the rest of W - 166.25 um in equal
+parts.
+
+The channels and their vertical track counts are listed below.
+
+========  =====================  ========  =========  ========  =====  =====  =====
+Channel   x (um)                 Width     Row width  Escapes   M3     M5     M7
+========  =====================  ========  =========  ========  =====  =====  =====
+A         33.250 to 52.636       19.39 um  17.23 um   1,046     538    403    302
+C         85.886 to 102.086      16.20 um  14.04 um   523       450    337    253
+B         168.586 to 187.972     19.39 um  17.23 um   1,046     538    403    302
+========  =====================  ========  =========  ========  =====  =====  =====
+
+A shared channel cannot carry its escapes to the band. M3 serves the
+channel's own cells, and M5 and M7 together give 705 tracks against 1,046
+escapes even if every track were free. The escapes therefore leave the pin on
+M4, rise to M5 and M6 in a strip beside the pin edge, and return over their
+own macro, which blocks only M1 to M4, to reach the band on M5 to M7.
+
+Over one macro (33.25 um) there are 692 M5 and 519 M7 tracks, 1,211 in all.
+The supply via stacks under the M9 straps (section 8.1) take about 15% of
+them, which leaves about 1,030 for the macro's 523 escapes (51%). South
+column 2 also carries the APB and reset pins, 607 in all (59%). M6 gives
+1,312 horizontal tracks over the 84 um height, against the 523 steps back
+from the channel (40%).
+
+No supply via stack is placed within 6 um of a pin edge, on the macro or on
+the channel side, so the escapes' M4 to M6 vias have a clear strip.
+
+Channel rows are at least 14 um wide, so every row gets its taps. Soft
+blockages keep the placer's logic out of the channels, which then take only
+taps, buffers (the SRAM inputs' hold buffers among them) and the SRAM clock
+leaf buffers. The leaf buffers sit beside each macro's clock pin at the far
+end of its pin edge. The SRAM inputs need about 50 ps of hold at every
+corner, about five buffers for each of a macro's 267 inputs. That is about
+97 um2 a macro, 12% of a shared channel's area in one row.
+
+7.4 Logic band
+--------------
+
+The data flow runs west to east along the band. The stripe controller and
+input stage sit at the west edge, next to the pixel inputs. The line-store
+control, the read data registers, the half selects and the column sums sit
+below the macro columns, near the macros whose read data they take. The row
+sums and the solver fill the middle, and reconstruction and the output
+register sit at the east edge, next to the pixel outputs. The root clock gate
+sits on the first band row above channel C, and the register file and the
+handshakes sit in the south part of the band near the APB pins.
+
+7.5 Pins
+--------
+
+Pixel pins are centered on the band on the west and east edges. APB, clock,
+reset and scan pins are on the south edge and reach the band over the south
+macros on M5 to M7. ``clk`` sits at the south mouth of channel C, the channel
+nearest the middle, because a pin in the middle of the south edge would lie
+under a macro, with no room for a buffer near it.
+
+The pins of the starting outline are placed as below (core coordinates, pins
+on the die edge).
+
+===========================  =====  =====  ============================================
+Ports                        Count  Layer  Position
+===========================  =====  =====  ============================================
+Pixels in and ``in_ready``   101    M4     west edge, 0.384 um pitch, centered at
+                                           y = 138.2 um (38.4 um span)
+Pixels out and               117    M4     east edge, 0.384 um pitch, centered at
+``out_ready``                              y = 138.2 um (44.5 um span)
+``clk``                      1      M5     south edge, x = 94.0 um, the middle of
+                                           channel C
+Scan                         34     M5     south edge, 0.384 um pitch, ending 7 um
+                                           west of ``clk``
+``rst_n``, ``pclk``,         84     M5     south edge, 0.384 um pitch, from 7 um
+``presetn`` and APB                        east of ``clk``, over column 2
+===========================  =====  =====  ============================================
+
+7.6 Layers
+----------
+
+Signals, clocks included, use M1 to M7. M8 and M9 carry only the power
+straps. Over the macros, signals use M5 to M7.
+
+8. Power
+========
+
+8.1 Grid
+--------
+
+The block has one supply, VDD, and its ground, VSS. The standard-cell rails
+are the followpins on M1 and M2. Above them the grid has straps on M8 and M9
+only, so M3 to M7 stay free for signals apart from the via stacks.
+
+The grid is listed below (core coordinates).
+
+=======  ===========  =======  ========  ==========================================
+Layer    Direction    Width    Pitch     Position
+=======  ===========  =======  ========  ==========================================
+M1, M2   horizontal   18 nm    0.54 um   followpins on every row boundary
+M8       horizontal   1.6 um   21.6 um   VDD at y = 5.4 + 21.6k, VSS at
+                                         y = 16.2 + 21.6k
+M9       vertical     1.6 um   21.6 um   VDD at x = 5.4 + 21.6k, VSS at
+                                         x = 16.2 + 21.6k, one more VDD strap
+                                         at x = W - 5.4
+=======  ===========  =======  ========  ==========================================
+
+A strap is placed only where its whole width lies inside the core. The
+starting outline then has 11 VDD and 10 VSS straps on M9 and 13 of each on
+M8. The regular pattern would leave the east ends of the VDD rails 21.4 um
+from their last strap, which doubles their drop there, so one more VDD strap
+is placed 5.4 um from the east edge. Every rail end is then within 16.2 um of
+a strap of its net.
+
+The rails are joined to the M9 straps of their net by via stacks from M2 to
+M9 at every crossing. M8 and M9 are joined at every crossing of the same net.
+Each SRAM has 110 VDD and 110 VSS straps on M4 (0.096 um wide, 0.768 um
+pitch), which run across the whole macro. They are joined to every M9 strap
+of their net that crosses the macro by stacks from M4 to M9. No stack is
+placed within 6 um of an SRAM pin edge (section 7.3). With the columns of
+section 7.2, every macro keeps at least one stack column of each net outside
+those strips. Cut pitches on M6 to M9 are set explicitly, because the
+default via arrays there break the kit's via spacing rules.
+
+8.2 Static drop
+---------------
+
+The static drop is limited to 2.5% of the supply on each rail, VDD and VSS
+separately. At the typical corner, where power is analyzed, that is 17.5 mV
+of 0.70 V.
+
+The power taken for the drop is the workload's power on the final netlist,
+plus 3 mW for each SRAM macro, which the sign-off command adds to the power
+that the macro's Liberty view gives. The view charges 2.69 pJ for every clock
+cycle of the macro (3.8 mW at 1.41 GHz). With each macro gated by its own
+access enable, five of the ten macros are clocked in each advance (four reads
+and one write), so a macro averages 1.9 mW from its view and 4.9 mW in all,
+49 mW for the ten. Over 2,793 um2 this is 1.75 W/mm2, and 2.4 W/mm2 for a
+macro clocked in every cycle.
+
+The feed points are those of the SoC grid on the M9 straps, given in the
+Leopon-HRU Integration Notes, section 5. VDD and VSS are fed every 50 um along
+every M9 strap. A hand estimate of the drop for this grid, with uniform load
+and without the help of the M8 mesh, is listed below per W/mm2 of power
+density.
+
+===================  ============================  =================
+Part                 Model                         Drop per W/mm2
+===================  ============================  =================
+M9 strap             25 um to a feed, 0.22 ohm/um  2.1 mV
+Rails (M1 and M2)    10.8 um to a stack,           1.3 mV
+                     27 ohm/um
+Via stacks           about 4 ohm a stack           0.1 mV
+Total                                              3.5 mV
+===================  ============================  =================
+
+By this estimate the band holds the 17.5 mV limit up to about 5.0 W/mm2 of
+cell power density, and the 16.2 um rail ends at the west edge up to about
+3.4 W/mm2. A macro adds up to about 5 mV along its own M4 straps (7 mA over
+110 straps, fed from one stack column up to 33 um away), which still leaves
+room at 1.75 W/mm2. These figures are estimates. The drop is measured by the
+sign-off power and IR analysis on the routed layout, which has not been run
+yet.
+
+9. Sign-off targets
+===================
+
+Every target of this specification is measured either by the sign-off command
+or by one of the project's own scripts, as listed below. The sign-off checks
+are named as the command names them. A project script that does not exist
+yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Results bit-exact to the reference model
+     - every pixel
+     - sign-off ``bench``, and ``gatesim`` on the netlists
+   * - Throughput
+     - at least 1.986 pixels a cycle
+     - sign-off ``goals`` (workload run of the testbench)
+   * - Latency, the same for every pixel
+     - 36 cycles at most
+     - sign-off ``goals``, and the testbench checks that it is constant
+   * - Core clock setup at SS
+     - 709 ps, 21 ps uncertainty, 5% OCV
+     - sign-off ``slack``, ``sdc`` and ``corners``
+   * - Hold at SS and FF
+     - 8 ps uncertainty, 5% OCV
+     - sign-off ``slack``
+   * - SRAM derate
+     - 10% on the typical-only view
+     - sign-off ``sdc``
+   * - APB clock and shift mode
+     - 10 ns in ``func``, 5 ns for both clocks in ``shift``
+     - sign-off ``slack`` and ``sdc``
+   * - Pixel port budgets
+     - 320 ps in, 285 ps out, from the mean arrival
+     - sign-off ``sdc``
+   * - APB port budgets
+     - 5 ns each way in ``func``
+     - sign-off ``sdc``
+   * - Shift port budgets
+     - 2,500 ps each way
+     - sign-off ``slack`` in ``shift`` (the project's shift constraints)
+   * - Port drivers and loads
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+     - sign-off ``sdc`` and ``electrical``
+   * - Port register skew
+     - 30 ps from the mean
+     - sign-off ``clocks``
+   * - Clock slew at clock pins
+     - 60 ps at the typical corner
+     - sign-off ``clocks``
+   * - Clock skew and insertion, SRAM clock pins included
+     - section 6.5
+     - project script: clock tree check (planned)
+   * - Crossings and resets bounded, exceptions with reasons
+     - every crossing listed
+     - sign-off ``crossings``, ``constrained`` and ``exceptions``
+   * - Stage balance
+     - every datapath stage within 70 ps of the worst, SRAM and port stages
+       aside
+     - project script: stage slack table (planned)
+   * - Fanout of ``adv`` and mode select registers
+     - 32 loads at most
+     - project script: fanout check (planned)
+   * - Vt mix
+     - SLVT at most 28% of cells
+     - project script: Vt count (planned)
+   * - Idle power
+     - standard-cell power at most 15% of full load
+     - project script: idle power from the idle and workload runs (planned)
+   * - Outline and utilization
+     - height 1.25 x width, 0.62 starting utilization
+     - project script: floorplan check (planned), and the die area joins
+       the sign-off ``goals`` at RTL freeze
+   * - Pin sides, macro orientation, keep-outs, channel rows
+     - sections 7.2 to 7.5
+     - project script: floorplan check (planned)
+   * - Routing layers
+     - signals on M1 to M7, power on M8 and M9
+     - sign-off ``routing``, and the floorplan check (planned) for the
+       settings
+   * - Scan chains
+     - 16 chains, 15 on ``clk`` and 1 on ``pclk``
+     - floorplan check for the chains, and a scan shift simulation through
+       every chain (both planned)
+   * - No unknown control output after reset
+     - every control output
+     - project script: four-state reset simulation (planned)
+   * - Static IR drop
+     - 2.5% on each rail, 3 mW added for each SRAM
+     - sign-off ``power`` and ``ir`` at the feed points of the Leopon-HRU
+       Integration Notes, section 5
+   * - Placement, taps, macros and grid
+     - legal, every cell within 30 um of a tap
+     - sign-off ``placement``, ``macros`` and ``grid``
+   * - Routing, DRC and LVS
+     - no violation, no class of error beyond a stock block's
+     - sign-off ``routing``, ``antenna``, ``drc`` and ``lvs``
+   * - Netlist equal to the RTL
+     - proved
+     - sign-off ``equiv`` and ``rtl``
+   * - Cell count
+     - 1.5 times the setting at most
+     - sign-off ``size``
+   * - Coverage and mutants
+     - the command's bars
+     - sign-off ``coverage`` and ``mutants``

@@ -1,0 +1,239 @@
+================================
+Leopon-HRU Design Review
+================================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Findings R1 to R17 were raised against the architecture and C1 to C6
+against the specification. The changes that the specification makes to the
+architecture were then reviewed in the same way, by working cases through the
+changed plan alone, and gave A1 to A4. Each was fixed in the plan.
+
+The table below gives each finding's failing case, its severity, the fix and
+the test or run that covers it. Tests are runs of the top-level testbench,
+and two assertions run in every test: "no transfer in reset" in the
+testbench and "one access per macro per cycle" in the line store. Runs are
+named by their run record, and "planned" marks a run that has not been made
+yet. Sections cited are those of the Leopon-HRU Highlight Recovery Unit
+specification unless the Leopon-HRU Interface Specification is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Input markers delayed to the output land on the wrong pairs.
+       ``in_sof`` arrives with centers of row -2, ``in_eol`` one pair early
+       and ``in_eof`` two lines and a pair early.
+     - serious
+     - Output markers derived at s01 from the center that each advance
+       completes, pad and flush included, and carried to s36 (section 4.3).
+     - workload, widths (markers checked on every output pair)
+   * - R2
+     - With ``out_ready`` 1, 0, 1 on three edges and only a registered ready
+       at the output, one pixel is overwritten and the next sent twice.
+     - serious
+     - Only the output register and skid buffer use ``out_ready`` as it
+       arrives. The registered copy feeds the occupancy and the advance
+       enable (section 6.3).
+     - backpressure
+   * - R3
+     - At W = 512 the last write of row 7 (word 255) and the first read of
+       row 8 (word 0) meet in the low macro of one slot in one cycle.
+     - serious
+     - Write address two advances behind the reads, rows start at word
+       256 - W/4 so the first and last words lie in different macros
+       (section 4.4).
+     - widths (W = 8, 510, 512, 514, 1,024), one access per macro per cycle
+   * - R4
+     - Settings copied when the next frame's first pair arrives reach about
+       68 pixels of the previous frame's last row.
+     - serious
+     - Settings load only at a frame boundary with the pipeline drained
+       (section 5).
+     - settings
+   * - R5
+     - A window with D = 0 and S(W) > 0 (24 clean neighbours of equal luma,
+       R 3600 and W 2400, center R clipped, W 3500) takes the fallback where
+       R should be rebuilt as 5,250.
+     - serious
+     - A zero D or S(W) is replaced by 1 in the reciprocal and the
+       cofactors, and each quotient has a valid flag (sections 3.4, 3.6).
+     - degenerate
+   * - R6
+     - The live register file is copied at a later frame start, so an
+       uncommitted write is taken, a write on the copy edge tears a field,
+       and ``presetn`` during the copy resets it under the core.
+     - serious
+     - A commit loads a hold set that stays unchanged while the handshake is
+       busy. A commit while busy gets ``apb_slverr``, and a pending bit can
+       be read (Interface Specification, section 4).
+     - apb, reset_apb
+   * - R7
+     - A root gate enabled from the ``in_valid`` port has
+       228 - 1.05 I ps left at SS, negative for an insertion delay I above
+       217 ps.
+     - serious
+     - The root gate's enable comes from registers only (section 6.6).
+     - planned: placed timing at SS, sign-off timing at SS (gating check)
+   * - R8
+     - ``rst_n`` alone in blanking finds every gate closed, so status
+       request, shadow registers and counters keep their old values.
+     - serious
+     - Every gate is open while the core is in reset, the handshake and
+       shadow registers are on the free-running branch, and the minimum
+       reset length covers the synchronizer, the gate and one gated edge
+       (section 6.3, Interface Specification, section 6.5).
+     - reset_core, reset_both
+   * - R9
+     - ``rst_n`` falls just after an edge, ``in_ready`` stays high for one
+       more edge, and the upstream counts a pair that the reset discards.
+     - serious
+     - Resets pass their synchronizers, and each port's ready falls one edge
+       before its logic enters reset and rises one edge after it leaves
+       (Interface Specification, section 6.1).
+     - no transfer in reset, reset_core, reset_apb, reset_both
+   * - R10
+     - A free-running input register and an output register behind two
+       gates differ by 70 to 150 ps against the 30 ps port bar, and s01 to
+       s02 loses 43 to 70 ps of hold at FF.
+     - serious
+     - Every register passes two gate levels, with always-enabled gates on
+       the free-running branch (sections 6.3, 6.5).
+     - planned: clock tree skew script, sign-off timing at SS and FF
+       (clocks check)
+   * - R11
+     - A shared channel must carry 1,046 escapes with 705 vertical tracks on
+       M5 and M7.
+     - serious
+     - Escapes leave on M4 and run over their own macro on M5 to M7, supply
+       stacks keep 6 um from each pin edge, south pins cross the south
+       macros (section 7.3).
+     - planned: global route congestion map
+   * - R12
+     - A 5 ns APB budget in the 5 ns shift period leaves -21 ps.
+     - serious
+     - Every port is budgeted at 2.5 ns each way in ``shift`` (section 6.6).
+     - planned: sign-off timing in shift
+   * - R13
+     - With one lane, one pad cycle a line cannot complete center W - 1,
+       which needs columns W and W + 1.
+     - minor
+     - 2/LANES pad cycles a line, and with one lane each even pixel is held
+       until the odd or pad cycle writes the pair.
+     - widths, with two lanes only (one lane is not built)
+   * - R14
+     - A throughput figure that includes the frame flush gives 1.774
+       pixels a cycle on a 16-line stripe.
+     - minor
+     - Throughput counts from the first to the last accepted pixel of a
+       stripe, and the flush falls in blanking (section 2.4).
+     - workload
+   * - R15
+     - ``clk`` in the middle of the south edge lies under a macro.
+     - minor
+     - ``clk`` at the south mouth of channel C, with the root gate on the
+       first band row above it (section 7.5).
+     - planned: floorplan check on the placed design
+   * - R16
+     - An SRAM clock pin on a band leaf net (about 90 um, 25 fF) sees about
+       125 ps of slew against 60 ps.
+     - minor
+     - A leaf buffer within 20 um of each SRAM clock pin, in channel rows of
+       at least 14 um with taps (sections 6.5, 7.3).
+     - planned: clock tree skew script, sign-off timing (clocks check)
+   * - R17
+     - The SRAM Liberty view charges 2.69 pJ in every cycle (3.8 mW), and
+       3 mW is added on top, so the drop is understated if taken from the
+       view alone.
+     - minor
+     - Each macro's clock is gated by its access enable, which halves the
+       view's part, and the drop is taken with both parts (section 8.2).
+     - planned: sign-off power and IR
+   * - C1
+     - A commit is pending and stripes arrive back to back, so the pipeline
+       never drains between frames and the commit is never taken.
+     - serious
+     - Between frames with a commit pending, ``in_ready`` stays low until
+       the pipeline drains and the shadow registers load (section 5,
+       Interface Specification, section 4.3).
+     - settings (``in_valid`` held high across the boundary)
+   * - C2
+     - After a core reset alone the core runs on default settings while
+       software reads the committed ones.
+     - serious
+     - The hold set survives a core reset and is sent again automatically,
+       a pending commit included, and ``in_ready`` stays low until it is
+       loaded (Interface Specification, section 6.2).
+     - reset_core
+   * - C3
+     - Only D had to be exact, yet Na and Nb cancel as badly, for example in
+       a window of lumas 2000 and 2010.
+     - serious
+     - D, Na and Nb are formed exactly from full-width sums, and the moments
+       are stored at 24 bits (sections 3.2, 3.4).
+     - degenerate (the 2000 and 2010 luma window)
+   * - C4
+     - The mode select was taken from the arriving pixel, not from the
+       center that the result belongs to.
+     - serious
+     - The mode is formed from the center pixel's raw values after the
+       line-store read (section 3.8).
+     - degenerate, workload
+   * - C5
+     - Nothing said what happens to the rest of a frame after a core reset
+       in mid-frame.
+     - serious
+     - After a core reset the controller discards pairs until ``in_sof``
+       (section 4.1).
+     - reset_core
+   * - C6
+     - At W = 2 a row is one word, and its write meets the next row's read
+       of the same word in one cycle.
+     - serious
+     - A second pad advance follows each line at W = 2 (section 4.4).
+     - widths (W = 2), one access per macro per cycle
+   * - A1
+     - Advances came only from input pairs, pads and flush slots, so after a
+       frame's last flush slot nothing moved the pipeline. With a commit
+       pending (W = 8, H = 2) ``in_ready`` stays low for good, and without
+       one the last 35 results of every frame wait for the next frame.
+     - serious
+     - The pipeline advances on every cycle that the advance enable is high.
+       A cycle with nothing to take brings an empty slot that completes no
+       center, makes no line-store access and does not move the column
+       history (sections 2.2, 2.3).
+     - settings (commit between back-to-back frames), workload (blanking
+       after the last frame)
+   * - A2
+     - The slope saturates at 8 while the offset keeps the true slope's
+       value. Twelve grey pixels at 2000 with W 3000 and twelve at 2001 with
+       W 3020 give a true fit of 3,000 at the center, but a = 7.99994 and
+       b = -36,999.75 give a white of 0.
+     - serious
+     - The fitted white is one quotient, (Nb + Na*Lc)/D, formed exactly and
+       saturated only as a whole (sections 3.4, 3.7).
+     - degenerate (steep-slope window)
+   * - A3
+     - After an APB reset alone the pending bit, the automatic reload after
+       a core reset and the APB side's view of the core's load state did not
+       agree, so a later commit could be refused or the core's settings
+       dropped.
+     - minor
+     - A load-state level, cleared by the core reset and set by every load,
+       crosses to ``pclk`` through a synchronizer that ``presetn`` does not
+       reset (Interface Specification, section 6).
+     - reset_apb, reset_both
+   * - A4
+     - The latency had no reference point for the last center pair of a line
+       and for the last two rows, whose windows end in pads and flush slots.
+     - minor
+     - The latency counts from the edge at which the completing token (pair,
+       pad or flush slot) enters the input register (section 2.3).
+     - workload (latency checked on every pixel, borders included)

@@ -1,0 +1,24 @@
+========================
+Leopon-HRU Documents
+========================
+
+The documents of the block are listed below in reading order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Document
+     - Content
+   * - Leopon-HRU Highlight Recovery Unit (the specification)
+     - The plan of the block: function, arithmetic to the bit, stripe
+       control, clocking, floorplan, power grid and sign-off targets.
+   * - Leopon-HRU Interface Specification
+     - Ports, register map, settings commit, resets and the outcome of
+       concurrent requests, complete enough to verify from.
+   * - Leopon-HRU Integration Notes
+     - What the SoC must provide and constrain at the top, power feed points
+       and hand-off views.
+   * - Leopon-HRU Design Review
+     - Faults found in the plan, their fixes and the tests and runs that
+       cover them.

@@ -1,0 +1,230 @@
+==================================
+Leopon-HRU Integration Notes
+==================================
+
+1. Block
+========
+
+Leopon-HRU is delivered as one hard block, ``hru``, on ASAP7. It takes
+co-sited 12-bit R, G, B and W pixels from the interpolation stage, two a
+cycle, and gives 14-bit R, G, B and W to the next stage at the same rate. Each
+of the two ISP pipes holds one instance. The instances share nothing and can
+be clocked from the same core clock.
+
+The block's outline follows the floorplan rule of the Leopon-HRU Highlight
+Recovery Unit specification, section 7.1. The starting estimate is a core of
+221.238 x 276.48 um inside a die of 223.398 x 278.64 um, and the routed
+layout gives the final size. The block uses every routing layer from M1 to
+M9 (signals to M7, power straps on M8 and M9), so the top routes nothing over
+it.
+
+2. Clocks and resets
+====================
+
+The block has two clocks and two resets, listed below.
+
+===========  ========================  ==========================================
+Port         Rate                      Relation
+===========  ========================  ==========================================
+``clk``      1.41 GHz (709 ps)         core clock of the pixel ports
+``pclk``     100 MHz (10 ns)           APB clock, asynchronous to ``clk``
+``rst_n``    asynchronous, active low  core reset, synchronized to ``clk``
+``presetn``  asynchronous, active low  APB reset, synchronized to ``pclk``
+===========  ========================  ==========================================
+
+Inside the block ``clk`` passes a root clock gate and a second gate level
+before every register. The port budgets count from the mean arrival at the
+registers, so the block's insertion delay, both gate levels included, is the
+clock latency that the Liberty views give from the ``clk`` pin. The SoC clock
+tree must balance that latency against the neighbours' registers, as for any
+sink.
+
+Each reset can be asserted alone, in any cycle, with both clocks running.
+
+* ``rst_n`` alone clears the core. Pixels in flight are lost, ``in_ready``
+  falls one edge before the core enters reset and ``out_valid`` is low while
+  it is in reset. APB accesses keep completing. When the reset ends, the core
+  reloads the last committed settings without a new commit (a commit
+  pending at the reset is delivered instead), and ``in_ready`` stays low
+  until they are loaded. The core then discards every
+  pair until one carries ``in_sof``, so the upstream block must restart the
+  frame.
+* ``presetn`` alone returns the register file and status to their defaults,
+  and ``apb_ready`` is low until it ends. The core keeps its settings and
+  keeps processing pixels. A commit that the core had not yet loaded is lost,
+  so software must write the settings and commit again.
+* Both together reset the whole block, and the core loads the default
+  settings when both have ended.
+
+The exact behaviour of each reset and each reset's minimum length are given
+in the Leopon-HRU Interface Specification, sections 6.1 to 6.5. The SoC reset
+controller must hold each reset input low for at least that length.
+
+3. Sideband
+===========
+
+The pixel streams carry frame and line markers with each pair, as listed
+below.
+
+===========  ================================  =====================================
+Marker       Input pair                        Output pair
+===========  ================================  =====================================
+``*_sof``    first pair of the frame           first center pair of the frame
+``*_eol``    last pair of each line            last center pair of each line
+``*_eof``    last pair of the frame            last center pair of the frame
+===========  ================================  =====================================
+
+The output markers are not the input markers delayed. The block derives them
+from the position of each center and sends them with its result. Results
+leave in the input order and pairing, one output pair for each input pair,
+and the frame ends with the ``out_eof`` pair.
+
+With ``out_ready`` high and no pause in the input, the result of a center
+leaves 36 cycles after the pair that completes its 5x5 window was taken, the
+same for every pixel, borders included. Under backpressure the count holds in
+pipeline advances (35 advances from the input register to the output
+register), and the block keeps every result until it is taken.
+
+``in_ready`` is low for one cycle after each line (two when the stripe is two
+pixels wide) and for two flush rows after each frame, which take
+2 x (W/2 + 1) cycles at stripe width W. A stripe of 1,024 pixels therefore
+runs at 1.996 pixels a cycle, and the flush must fall in vertical blanking.
+``in_ready`` is also low between frames while new settings are loaded and
+around a core reset. A marker in the wrong place is reported in the status
+register and does not change the frame geometry. Pairs that arrive before
+the ``in_sof`` of a frame are discarded.
+
+4. Pins
+=======
+
+Pixel inputs enter on the west edge and results leave on the east edge, both
+centered on the logic band. APB, clocks, resets and scan are on the south
+edge. The positions are given in the Leopon-HRU Highlight Recovery Unit
+specification, section 7.5.
+
+The pins are grouped by edge as below.
+
+=====  =============================================  =====  =====
+Edge   Ports                                          Count  Layer
+=====  =============================================  =====  =====
+West   ``in_*`` (``in_ready`` included)               101    M4
+East   ``out_*`` (``out_ready`` included)             117    M4
+South  ``clk``, ``pclk``, ``rst_n``, ``presetn``      4      M5
+South  ``apb_*``                                      81     M5
+South  ``scan_en``, ``scan_mode``, ``scan_in``,       34     M5
+       ``scan_out``
+=====  =============================================  =====  =====
+
+``clk`` enters at the south end of the channel between SRAM columns 1 and 2,
+about 94 um from the core's west edge. The top must bring it to that pin.
+
+5. Power feed points
+====================
+
+The block has one supply, VDD, and its ground, VSS. They are reached only
+through the block's M9 straps. The SoC grid feeds each M9 strap from above
+through V9 at fixed points, and the block's static drop is analyzed with
+exactly these points and no others.
+
+The M9 straps and the feed points on them are listed below, in um from the
+lower left corner of the core. The die coordinates are 1.08 um larger in x
+and in y.
+
+=====  =========================================  ===========================  ======
+Net    Strap centerline x                         Feed point y                 Points
+=====  =========================================  ===========================  ======
+VDD    5.4 + 21.6k for k = 0 to 9 (5.4 to         25, 75, 125, 175, 225, 275   66
+       199.8), and W - 5.4 (215.838)
+VSS    16.2 + 21.6k for k = 0 to 9 (16.2 to       25, 75, 125, 175, 225, 275   60
+       210.6)
+=====  =========================================  ===========================  ======
+
+Every net is thus fed every 50 um along every strap. The sign-off power
+configuration lists these 126 points as the sources of the two nets. If the
+final core differs from the starting estimate, the points are those of the
+same rule inside the final core, and the configuration lists them.
+
+The drop limit of 2.5% of the supply on each rail is the block's own share.
+The drop of the SoC grid up to these points comes on top of it and must be
+budgeted at the top. Each SRAM macro is taken at the power of its view plus
+3 mW.
+
+6. Hand-off views
+=================
+
+``make views`` builds the hand-off views from a clean checkout into
+``build/hru/views/``, running synthesis, the layout flow and extraction as
+needed.
+
+The views are listed below.
+
+===============  =========================  ========================================
+View             File                       Content
+===============  =========================  ========================================
+GDS              ``hru.gds``                routed layout merged with the kit's cell
+                                            and SRAM layouts
+LEF              ``hru.lef``                abstract with pins and obstructions on
+                                            M1 to M9
+Liberty, SS      ``hru_ss.lib``             timing model at SS, 0.63 V, 100 C,
+                                            maximum RC
+Liberty, FF      ``hru_ff.lib``             timing model at FF, 0.77 V, 0 C,
+                                            minimum RC
+Netlist          ``hru.v``                  final netlist with scan, clock tree and
+                                            SRAM instances
+SPEF             ``hru.spef``               parasitics of the routed layout (the kit
+                                            has one extraction set)
+SDC              ``hru_func.sdc``,          constraints of ``func`` and ``shift``
+                 ``hru_shift.sdc``
+===============  =========================  ========================================
+
+Each Liberty view is written in a session that loads only its own corner,
+because a session with several corners gives the fast view the slow
+clock-to-output and hides hold misses at the top. The views are written from
+the ``func`` constraints without a driving cell on the clock port, which would
+otherwise be counted into every arc. The SRAM macros have a typical-only
+timing view, so every figure in the block's views that passes through an
+SRAM is an estimate.
+
+7. Top-level constraints
+========================
+
+The integrator must keep the top within the budgets below, which are the
+block's own assumptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Constraint at the top
+   * - ``clk``
+     - 709 ps, with the block's clock latency from its Liberty view balanced
+       against the pixel neighbours' registers
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``. No port path runs between the two
+       clocks.
+   * - Pixel inputs
+     - at most 320 ps after the mean clock arrival, from the upstream register
+       through its driver and the wire to the pin, at SS with derates. The
+       block's hold check takes 0 ps as the earliest arrival.
+   * - Pixel outputs
+     - the block's outputs, ``in_ready`` included, are valid at most 403 ps
+       after the mean clock arrival (709 - 21 - 285 ps). The downstream wire
+       and register setup must fit in the remaining 285 ps.
+   * - Drive and load
+     - every input driven by a ``BUFx2_ASAP7_75t_R`` or stronger, every output
+       loaded with at most 4 fF. The neighbours must be adjacent.
+   * - APB
+     - 5 ns each way within the 10 ns ``pclk`` period
+   * - Resets
+     - asynchronous, each held low for its minimum length with both clocks
+       running
+   * - Scan
+     - ``scan_en`` = 0 and ``scan_mode`` = 0 in functional use. In shift both
+       are 1, both clocks run at 200 MHz at most, and every port has 2.5 ns
+       each way. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``.
+   * - Power
+     - VDD and VSS fed at the points of section 5, with the SoC grid's own
+       drop budgeted on top of the block's 2.5%
+   * - Routing
+     - no top-level wire over the block on any layer

@@ -108,12 +108,14 @@ def quot(num, m_cof, e_cof, y, e_p, frac, bits, signed):
 
 # fit and ratios
 
-def solve(sums):
+def solve(sums, center_l):
     n = sums["n"]
     d = n * sums["sll"] - sums["sl"] * sums["sl"]
     na = n * sums["slw"] - sums["sl"] * sums["sw"]
     nb = sums["sll"] * sums["sw"] - sums["sl"] * sums["slw"]
+    nw = nb + na * center_l
     assert 0 <= d < 1 << 32
+    assert abs(nw) < 1 << 47
     dp = d if d > 0 else 1
     sp = sums["sw"] if sums["sw"] > 0 else 1
     m_d, e_d = norm(dp)
@@ -124,10 +126,10 @@ def solve(sums):
         "d": d,
         "na": na,
         "nb": nb,
+        "nw": nw,
         "fit_ok": int(d > 0),
         "ratio_ok": int(sums["sw"] > 0),
-        "a": quot(na, m_s, e_s, y, e_p, 14, 18, True),
-        "b": quot(nb, m_s, e_s, y, e_p, 2, 20, True),
+        "w_fit": min(MAX14, max(0, (quot(nw, m_s, e_s, y, e_p, 2, 20, True) + 2) >> 2)),
         "kr": quot(sums["sr"], m_d, e_d, y, e_p, 14, 18, False),
         "kg": quot(sums["sg"], m_d, e_d, y, e_p, 14, 18, False),
         "kb": quot(sums["sb"], m_d, e_d, y, e_p, 14, 18, False),
@@ -150,13 +152,10 @@ def blend(raw, rec, t):
 
 
 def reconstruct(center, fit, cfg):
-    r, g, b, w, lum = center["r"], center["g"], center["b"], center["w"], center["l"]
+    r, g, b, w = center["r"], center["g"], center["b"], center["w"]
     if not mode_select(r, g, b, w, cfg):
         return r, g, b, w
-    if fit["fit_ok"]:
-        w_fit = min(MAX14, max(0, (fit["a"] * lum + (fit["b"] << 12) + 8192) >> 14))
-    else:
-        w_fit = w
+    w_fit = fit["w_fit"] if fit["fit_ok"] else w
     w_out = blend(w, w_fit, knee(w, cfg))
     out = []
     for raw, k in ((r, fit["kr"]), (g, fit["kg"]), (b, fit["kb"])):

@@ -1,0 +1,21 @@
+// ---------------------------------------------------------------
+// hru_sync.sv    Two-flop synchronizer
+// ---------------------------------------------------------------
+
+module hru_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // The first stage may go metastable, so it feeds nothing but the second.
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule

@@ -148,9 +148,8 @@ Address    Register        Access  Reset         Function
 =========  ==============  ======  ============  ========================================
 
 Every other address, including an address that is not a multiple of 4, is
-unmapped. After a core reset ``PENDING`` also covers the automatic load of
-section 6.2, which starts a few cycles after the reset has ended (section
-4.4).
+unmapped. ``PENDING`` reads 0 after an APB reset alone (section 6.3). After a
+core reset it is also high for the automatic transfer of section 6.2.
 
 3.3 Fields
 ----------
@@ -213,7 +212,8 @@ A write to ``COMMIT`` with bit 0 low does nothing and returns no error.
 
 The hold set is a copy of every settings field in the ``pclk`` domain. It is
 loaded only by a ``COMMIT`` write that ends without error, at the edge that
-completes that write, and it does not change while ``PENDING`` is high. The
+completes that write, and returns to the defaults of section 3.3 in an APB
+reset. Outside an APB reset it does not change while ``PENDING`` is high. The
 register file can be written at any time. A write after a commit goes into the
 register file only, and reaches the core with the next commit.
 
@@ -242,6 +242,8 @@ the end of step 5. The hold set is read by the core only between steps 2 and
 The core loads a waiting hold set only between frames, after the flush of the
 previous frame and with the pipeline drained, or after a core reset. While a
 load is waiting at that point, ``in_ready`` stays low until the load is done.
+If an APB reset withdraws the request first, the core keeps its settings and
+raises ``in_ready`` again without a load.
 A frame is processed entirely with the settings that were loaded before its
 ``in_sof`` pair was accepted.
 
@@ -267,6 +269,8 @@ Core load to ``PENDING`` low                                   at most 8 ``pclk`
 The last bound holds when the APB side is out of reset and idle. A testbench
 that polls ``PENDING`` after a core reset should therefore wait 6 ``pclk``
 cycles after ``rst_n`` rises, or after ``presetn`` rises if that is later.
+After an APB reset alone ``PENDING`` can be read as soon as ``apb_ready`` is
+high (section 6.3).
 
 5. Status
 =========
@@ -341,27 +345,41 @@ The APB side keeps running. Accesses complete normally, and the register file,
 the hold set, ``STATUS`` and ``FRAMES`` keep their values. A ``COMMIT`` write
 is accepted as usual and waits until the core reset has ended.
 
-When the core reset has ended, the core reports that it is unloaded and the
-``pclk`` side sends the hold set again without a write. A commit that was
-pending when the reset began, or that was written during it, is delivered
-instead, and its ``PENDING`` clears when that transfer completes. The
-automatic transfer also sets ``PENDING`` while it runs, so a ``COMMIT`` written
-then gets ``apb_slverr``. ``in_ready`` stays low until the shadow registers
-have been loaded. If the APB side is in reset at that time, the core waits for
-it.
+The core keeps a load state, which the core reset sets to unloaded and every
+load sets to loaded. A level that is high from the first ``clk`` edge after
+the core reset until the first load carries this state to the ``pclk`` side
+through a two-flop synchronizer. The level is low while the core is in reset,
+and ``presetn`` does not reset its synchronizer.
+
+The automatic transfer starts at the first ``pclk`` edge at which the
+synchronized level is high, ``PENDING`` is low and ``apb_ready`` is high. At
+that edge the request rises with the hold set as it stands, without a write,
+and ``PENDING`` goes high. While ``PENDING`` is high for a commit that was
+pending when the reset began, or that was written during it, no automatic
+transfer starts. That commit is delivered instead, and its load ends the
+unloaded state. A ``COMMIT`` written while the automatic transfer runs gets
+``apb_slverr``. ``in_ready`` stays low until the
+shadow registers have been loaded. If the APB side is in reset at that time,
+the transfer starts at the first edge at which ``apb_ready`` is high.
 
 6.3 APB Reset Alone
 -------------------
 
 An APB reset returns the register file, the hold set, ``STATUS`` and
-``FRAMES`` to their defaults. The core keeps its shadow registers and keeps
-running. A commit that had not been loaded by the core is lost. ``FRAMES``
-reads 0 until the next snapshot.
+``FRAMES`` to their defaults. The core keeps its shadow registers and its load
+state, and keeps running. The synchronized load state is not reset, so no
+automatic transfer follows an APB reset alone, and ``PENDING`` reads 0 from
+the first access after it. The exception is a core that is still unloaded
+after an earlier core reset, for which the automatic transfer of section 6.2
+starts with the default hold set. A commit that had not been loaded by the core is
+lost. A core that was waiting between frames for that commit raises
+``in_ready`` again with its settings unchanged. ``FRAMES`` reads 0 until the
+next snapshot.
 
-The hold set is never copied by the core while it changes. When ``apb_ready``
-falls, one ``pclk`` edge before the reset reaches the register file, the
-``pclk`` side drops its request. The core's copy of the request falls within
-three ``clk`` edges, which is well inside the one ``pclk`` cycle before the
+The hold set is never copied by the core while it changes. The ``pclk`` side
+drops its request at the first edge at which ``apb_ready`` is low, one edge
+before the reset reaches the register file and the hold set. The core's copy
+of the request falls within three ``clk`` edges, which is well inside the one ``pclk`` cycle before the
 hold set is reset, so the core either took the hold set before the abort or
 does not take it at all. This relies on five ``clk`` periods being shorter
 than one ``pclk`` period, which holds in ``func`` with 3.5 ns against 10 ns.
@@ -378,6 +396,23 @@ acknowledges a snapshot. The request that waits is served when the reset has
 ended. Both handshakes return to idle after a reset of either domain alone, or
 of both, provided that each reset lasts at least its minimum length. After a
 reset of both domains the automatic load of section 6.2 sends the defaults.
+
+The table below gives the state of the commit and status path after each
+reset alone, with the reset at least as long as section 6.5 requires.
+
+==============================  ===============================  ===========================
+State                           After ``rst_n`` alone            After ``presetn`` alone
+==============================  ===============================  ===========================
+Shadow registers                Defaults, then the hold set      Kept
+Core load state                 Unloaded until the next load     Kept
+Register file and hold set      Kept                             Defaults
+``PENDING``                     High for the automatic           0
+                                transfer or a pending commit
+``STATUS``                      Kept                             0
+``FRAMES``                      Kept until the next snapshot,    0 until the next snapshot
+                                which counts from 0
+Snapshot waiting in the core    Can still be delivered           Delivered after the reset
+==============================  ===============================  ===========================
 
 6.5 Minimum Reset Lengths
 -------------------------
@@ -466,7 +501,9 @@ Core reset during a status transfer             The snapshot held in the core st
                                                 the ``pclk`` side has answered.
 APB reset during a commit transfer              The request is dropped before the hold set
                                                 changes. The core loads the old hold set or
-                                                nothing (section 6.3).
+                                                nothing, ``PENDING`` reads 0 after the reset
+                                                and no automatic transfer follows
+                                                (section 6.3).
 ==============================================  ===================================================
 
 8. Clock Gates

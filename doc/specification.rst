@@ -555,8 +555,9 @@ reach every control register whatever the traffic. Every gate also passes
 the clock while ``scan_en`` is high, so all chains shift in ``shift``.
 
 Datapath registers have no reset. Control registers use the synchronized
-reset synchronously. Only the reset synchronizers have asynchronous reset
-flops, and they are kept out of the scan chains.
+reset synchronously. No register has an asynchronous reset, since the scan
+flops have none. The reset synchronizers sample their reset input like any
+other asynchronous input and are kept out of the scan chains.
 
 6.4 Resets
 ----------

@@ -140,9 +140,11 @@ module hru_config_cdc
   assign cfg_pending = req_sync & ~ack;
   assign load        = cfg_take & cfg_pending;
 
-  // wanted asks the pclk side to send the hold set again after a core reset.
-  // It falls on the edge that raises ack, so the pclk side sees it low before
-  // its handshake is idle again.
+  // wanted is the core's load state as the pclk side sees it: low in reset,
+  // high from the first edge after it until a load. Its synchronizer has no
+  // reset, so an APB reset alone never resends the hold set. It falls on the
+  // edge that raises ack, so the pclk side sees it low before its handshake
+  // is idle again.
   always_ff @(posedge clk_free) begin
     if (rst) begin
       ack        <= 1'b0;

@@ -188,7 +188,6 @@ module hru_stripe_ctrl
     flush_d        = flush_q;
     last_flush_d   = last_flush_q;
     eof_seen_d     = eof_seen_q;
-    take_d         = 1'b0;
     done_d         = 1'b0;
     err_d          = '0;
     at_end         = 1'b0;
@@ -214,14 +213,17 @@ module hru_stripe_ctrl
 
       // settings copy between frames
       TAKE: begin
-        if (drained & cfg_pending) begin
-          take_d = 1'b1;
+        if (~need_config) begin
+          mode_d = IDLE;
+        end
+        else if (drained & cfg_pending) begin
           mode_d = LOAD;
         end
       end
 
-      // A take refused by the crossing leaves cfg_loaded low, and IDLE then
-      // goes back to TAKE for the resend.
+      // The take is held for as long as a request is seen, so a request that
+      // an APB reset withdraws, or that arrives in any LOAD cycle, is still
+      // handled. The crossing drops cfg_pending on the edge of its load.
       LOAD: begin
         if (~cfg_pending) begin
           mode_d = IDLE;
@@ -354,6 +356,8 @@ module hru_stripe_ctrl
       err_event    <= err_d;
     end
   end
+
+  assign take_d = mode_d == LOAD;
 
   // in_ready is only raised for a cycle in which adv is also high
   assign in_ready_d = adv_d & ((mode_d == ROW) | ((mode_d == IDLE) & ~need_config));

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------
+# Makefile    Build, check and sign-off of hru
+# ---------------------------------------------------------------
+
+BUILD  := build/hru
+CONFIG := signoff/hru.toml
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"] or {}; print(" ".join($(1)))')
+
+RTL_FILES   := $(call design,d["files"])
+BENCH_TOP   := $(call design,[b["top"]] if b else [])
+BENCH_FILES := $(call design,b.get("files") or [])
+BENCH_INC   := $(call design,b.get("inc") or [])
+
+all: synth
+
+# The flow comes first, so that it can name the placed DEF and the last
+# netlist of the layout before the rules below read them. Until it does,
+# the early check and the equivalence proof take the synthesized netlist.
+-include flow/flow.mk
+include tools/tools.mk
+
+PLACED_DEF  ?=
+EARLY_INPUT := $(if $(PLACED_DEF),$(PLACED_DEF),$(BUILD)/synth.v)
+
+# Without the layout include its steps fail, so that CI never counts them
+# as passed.
+ifeq ($(wildcard flow/flow.mk),)
+flow floorplan-check:
+	@echo "flow/flow.mk is missing, so the layout cannot run"
+	@exit 1
+endif
+
+# ===============================================================
+# Stages
+# ===============================================================
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/bench_plusargs.txt: design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print("\n".join(b.get("plusargs", [])))' > $@
+
+sim: $(BUILD)/bench_plusargs.txt
+
+# ===============================================================
+# Checks
+# ===============================================================
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/hru.bench
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT)
+
+CI_STEPS := bench synth equiv flow early floorplan-check
+
+# Each step runs even when an earlier one fails, and the last line counts them.
+ci check:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: synth $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+FORCE:
+
+.PHONY: all synth sim bench early ci check signoff clean flow floorplan-check FORCE

@@ -1,0 +1,33 @@
+// ---------------------------------------------------------------
+// fakeram7_256x256.sv    Behavioral line SRAM for simulation
+// ---------------------------------------------------------------
+
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [256];
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      mem[i] = '0;
+    end
+    rd_out = '0;
+  end
+
+  // a write returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -26,77 +26,87 @@ module hru_recip (
   localparam logic [127:0][16:0] SEED = seed_values();
 
   // ---------------------------------------------------------------
-  // s17 seed lookup, first six bits of t = mant * seed
+  // s17 seed lookup
   // ---------------------------------------------------------------
 
   logic [16:0] seed_s17;
-  logic [10:0] mant_high_s17;
-  logic [23:0] prod_t_s17;
-
-  logic [16:0] seed_s16;
-
-  assign seed_s16 = SEED[mant_s16[16:10]];
+  logic [16:0] mant_s17;
 
   always_ff @(posedge clk_s17) begin
-    seed_s17 <= seed_s16;
-    mant_high_s17 <= mant_s16[16:6];
-    prod_t_s17 <= 24'({1'b1, seed_s16}) * 24'(mant_s16[5:0]);
+    seed_s17 <= SEED[mant_s16[16:10]];
+    mant_s17 <= mant_s16;
   end
 
   // ---------------------------------------------------------------
-  // s18 error term d = 2^35 - t
+  // s18 partial products of t = mant * seed
   // ---------------------------------------------------------------
 
   // Only t mod 2^28 is formed, because 2^35 - t lies within +/-2^27 for
-  // every table entry.
+  // every table entry. The high product therefore keeps 19 bits.
 
   logic [16:0] seed_s18;
-  logic [27:0] error_s18;
+  logic [26:0] part_t_low_s18;
+  logic [18:0] part_t_high_s18;
 
-  logic [21:0] prod_t_high_s17;
+  logic [17:0] seed_full_s17;
+  logic [17:0] mant_full_s17;
 
-  assign prod_t_high_s17 = 22'({1'b1, seed_s17}) * 22'({1'b1, mant_high_s17});
+  assign seed_full_s17 = {1'b1, seed_s17};
+  assign mant_full_s17 = {1'b1, mant_s17};
 
   always_ff @(posedge clk_s18) begin
     seed_s18 <= seed_s17;
-    error_s18 <= 28'd0 - {prod_t_high_s17, 6'd0} - 28'(prod_t_s17);
+    part_t_low_s18 <= 27'(seed_full_s17) * 27'(mant_full_s17[8:0]);
+    part_t_high_s18 <= 19'(27'(seed_full_s17) * 27'(mant_full_s17[17:9]));
   end
 
   // ---------------------------------------------------------------
-  // s19 to s21 seed * d in three parts, then y = seed + ((seed * d) >> 35)
+  // s19 error term d = 2^35 - t
+  // ---------------------------------------------------------------
+
+  logic [16:0] seed_s19;
+  logic [27:0] error_s19;
+
+  always_ff @(posedge clk_s19) begin
+    seed_s19 <= seed_s18;
+    error_s19 <= 28'd0 - {part_t_high_s18, 9'd0} - 28'(part_t_low_s18);
+  end
+
+  // ---------------------------------------------------------------
+  // s20 partial products of seed * d, ten bits of d each
+  // ---------------------------------------------------------------
+
+  logic [16:0]        seed_s20;
+  logic [27:0]        corr_low_s20;
+  logic [27:0]        corr_mid_s20;
+  logic signed [25:0] corr_high_s20;
+
+  logic [17:0]        seed_full_s19;
+
+  assign seed_full_s19 = {1'b1, seed_s19};
+
+  always_ff @(posedge clk_s20) begin
+    seed_s20 <= seed_s19;
+    corr_low_s20 <= 28'(seed_full_s19) * 28'(error_s19[9:0]);
+    corr_mid_s20 <= 28'(seed_full_s19) * 28'(error_s19[19:10]);
+    corr_high_s20 <= $signed({1'b0, seed_full_s19}) * $signed(error_s19[27:20]);
+  end
+
+  // ---------------------------------------------------------------
+  // s21 y = seed + ((seed * d) >> 35)
   // ---------------------------------------------------------------
 
   // y stays within [2^17 - 1, 2^18 - 4] for every mantissa, so the clamp
   // to 2^18 - 1 of the arithmetic is not built. The unit testbench sweeps
-  // all 2^17 mantissas.
+  // all 2^17 mantissas. The sum is positive and below 2^54, so it is formed
+  // modulo 2^54.
 
-  logic [16:0] seed_s19;
-  logic [17:0] error_high_s19;
-  logic [27:0] corr_s19;
+  logic [53:0] newton_s20;
 
-  always_ff @(posedge clk_s19) begin
-    seed_s19 <= seed_s18;
-    error_high_s19 <= error_s18[27:10];
-    corr_s19 <= 28'({1'b1, seed_s18}) * 28'(error_s18[9:0]);
-  end
-
-  logic [16:0] seed_s20;
-  logic [8:0]  error_high_s20;
-  logic [37:0] corr_s20;
-
-  always_ff @(posedge clk_s20) begin
-    seed_s20 <= seed_s19;
-    error_high_s20 <= error_high_s19[17:9];
-    corr_s20 <= {1'b0, 27'({1'b1, seed_s19}) * 27'(error_high_s19[8:0]), 10'd0} + 38'(corr_s19);
-  end
-
-  logic signed [27:0] corr_top_s20;
-  logic signed [54:0] newton_s20;
-
-  assign corr_top_s20 = $signed({2'b01, seed_s20}) * $signed(error_high_s20);
-  assign newton_s20 = $signed({3'b001, seed_s20, 35'd0})
-                    + $signed({{8{corr_top_s20[27]}}, corr_top_s20, 19'd0})
-                    + $signed({17'd0, corr_s20});
+  assign newton_s20 = {1'b0, 1'b1, seed_s20, 35'd0}
+                    + {{8{corr_high_s20[25]}}, corr_high_s20, 20'd0}
+                    + {16'd0, corr_mid_s20, 10'd0}
+                    + 54'(corr_low_s20);
 
   always_ff @(posedge clk_s21) recip_s21 <= newton_s20[52:35];
 

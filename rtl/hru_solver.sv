@@ -17,7 +17,7 @@ module hru_solver (
   output logic [59:0]        center_s26
 );
 
-  // Quotient slots from s13 on: 0 is wq, 1 to 3 are kR, kG, kB.
+  // Quotient slots from s16 on: 0 is wq, 1 to 3 are kR, kG, kB.
   // Mantissas keep only their fraction, the leading one is implied.
 
   localparam int QUOTIENTS = 4;
@@ -108,7 +108,7 @@ module hru_solver (
   always_ff @(posedge clk_hold[26]) center_s26 <= center_s25;
 
   // ---------------------------------------------------------------
-  // s09 factors of D and Nw
+  // s09 products of the window sums
   // ---------------------------------------------------------------
 
   // Nw = Nb + Na*Lc is formed as SW*(SLL - Lc*SL) - SLW*(SL - n*Lc), the
@@ -116,32 +116,40 @@ module hru_solver (
   // factors are the sums of L*(L - Lc) and of (L - Lc), and they fit their
   // widths for any sums: |SLL - Lc*SL| < 2^29 and |SL - n*Lc| < 2^17.
 
-  logic signed [29:0] shifted_ll_s09;
-  logic signed [17:0] shifted_l_s09;
-  logic [33:0]        n_ll_s09;
-  logic [33:0]        sl_sl_s09;
-  logic [16:0]        sum_w_s09;
-  logic [28:0]        sum_lw_s09;
-  logic [15:0]        mant_s_s09;
-  logic [4:0]         lz_s_s09;
-  logic               ratio_ok_s09;
-  logic [16:0]        sum_r_s09;
-  logic [16:0]        sum_g_s09;
-  logic [16:0]        sum_b_s09;
+  logic [20:0] luma_l_low_s09;
+  logic [19:0] luma_l_high_s09;
+  logic [16:0] n_luma_s09;
+  logic [33:0] n_ll_s09;
+  logic [25:0] sl_sl_low_s09;
+  logic [24:0] sl_sl_high_s09;
+  logic [28:0] sum_ll_s09;
+  logic [16:0] sum_l_s09;
+  logic [16:0] sum_w_s09;
+  logic [28:0] sum_lw_s09;
+  logic [15:0] mant_s_s09;
+  logic [4:0]  lz_s_s09;
+  logic        ratio_ok_s09;
+  logic [16:0] sum_r_s09;
+  logic [16:0] sum_g_s09;
+  logic [16:0] sum_b_s09;
 
-  logic [11:0]        luma_s08;
-  logic [4:0]         lz_s_s08;
-  logic [16:0]        norm_s_s08;
+  logic [11:0] luma_s08;
+  logic [4:0]  lz_s_s08;
+  logic [16:0] norm_s_s08;
 
   assign luma_s08 = center_s08[59:48];
   assign lz_s_s08 = 5'(lead_zeros(64'(sum_w_s08), 17));
   assign norm_s_s08 = sum_w_s08 << lz_s_s08;
 
   always_ff @(posedge clk_math[9]) begin
-    shifted_ll_s09 <= 30'(sum_ll_s08) - 30'(luma_s08) * 30'(sum_l_s08);
-    shifted_l_s09 <= 18'(sum_l_s08) - 18'(n_s08) * 18'(luma_s08);
+    luma_l_low_s09 <= 21'(luma_s08) * 21'(sum_l_s08[8:0]);
+    luma_l_high_s09 <= 20'(luma_s08) * 20'(sum_l_s08[16:9]);
+    n_luma_s09 <= 17'(n_s08) * 17'(luma_s08);
     n_ll_s09 <= 34'(n_s08) * 34'(sum_ll_s08);
-    sl_sl_s09 <= 34'(sum_l_s08) * 34'(sum_l_s08);
+    sl_sl_low_s09 <= 26'(sum_l_s08) * 26'(sum_l_s08[8:0]);
+    sl_sl_high_s09 <= 25'(sum_l_s08) * 25'(sum_l_s08[16:9]);
+    sum_ll_s09 <= sum_ll_s08;
+    sum_l_s09 <= sum_l_s08;
     sum_w_s09 <= sum_w_s08;
     sum_lw_s09 <= sum_lw_s08;
     mant_s_s09 <= norm_s_s08[15:0];
@@ -153,300 +161,251 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s10 D, products of Nw split on their second factor
+  // s10 D, factors of Nw
   // ---------------------------------------------------------------
 
   logic [31:0]        det_s10;
-  logic signed [38:0] prod_w_low_s10;
-  logic signed [37:0] prod_w_high_s10;
-  logic [37:0]        prod_l_low_s10;
-  logic signed [37:0] prod_l_high_s10;
+  logic signed [29:0] shifted_ll_s10;
+  logic signed [17:0] shifted_l_s10;
+  logic [16:0]        sum_w_s10;
+  logic [28:0]        sum_lw_s10;
   logic [15:0]        mant_s_s10;
   logic [4:0]         lz_s_s10;
   logic               ratio_ok_s10;
-  logic [16:0]        sum_r_s10;
-  logic [16:0]        sum_g_s10;
-  logic [16:0]        sum_b_s10;
+  logic [2:0][16:0]   sum_c_s10;
 
   logic [33:0]        det_s09;
 
   // D fits 32 bits, so the top bits are dropped
-  assign det_s09 = n_ll_s09 - sl_sl_s09;
+  assign det_s09 = n_ll_s09 - {sl_sl_high_s09, 9'd0} - 34'(sl_sl_low_s09);
 
   always_ff @(posedge clk_math[10]) begin
     det_s10 <= det_s09[31:0];
-    prod_w_low_s10 <= shifted_ll_s09 * $signed({1'b0, sum_w_s09[8:0]});
-    prod_w_high_s10 <= shifted_ll_s09 * $signed({1'b0, sum_w_s09[16:9]});
-    prod_l_low_s10 <= 38'(sum_lw_s09) * 38'(shifted_l_s09[8:0]);
-    prod_l_high_s10 <= $signed({1'b0, sum_lw_s09}) * $signed(shifted_l_s09[17:9]);
+    shifted_ll_s10 <= 30'(sum_ll_s09) - 30'(luma_l_low_s09) - {luma_l_high_s09, 9'd0};
+    shifted_l_s10 <= 18'(sum_l_s09) - 18'(n_luma_s09);
+    sum_w_s10 <= sum_w_s09;
+    sum_lw_s10 <= sum_lw_s09;
     mant_s_s10 <= mant_s_s09;
     lz_s_s10 <= lz_s_s09;
     ratio_ok_s10 <= ratio_ok_s09;
-    sum_r_s10 <= sum_r_s09;
-    sum_g_s10 <= sum_g_s09;
-    sum_b_s10 <= sum_b_s09;
+    sum_c_s10 <= {sum_b_s09, sum_g_s09, sum_r_s09};
   end
+
   // ---------------------------------------------------------------
-  // s11 Nw
+  // s11 leading zeros of D, products of Nw split on their second factor
   // ---------------------------------------------------------------
 
   logic [31:0]        det_s11;
+  logic [4:0]         lz_d_s11;
   logic               fit_ok_s11;
-  logic signed [47:0] num_w_s11;
+  logic signed [38:0] prod_w_low_s11;
+  logic signed [37:0] prod_w_high_s11;
+  logic [37:0]        prod_l_low_s11;
+  logic signed [37:0] prod_l_high_s11;
   logic [15:0]        mant_s_s11;
   logic [4:0]         lz_s_s11;
   logic               ratio_ok_s11;
-  logic [16:0]        sum_r_s11;
-  logic [16:0]        sum_g_s11;
-  logic [16:0]        sum_b_s11;
+  logic [2:0][16:0]   sum_c_s11;
 
   always_ff @(posedge clk_math[11]) begin
     det_s11 <= det_s10;
+    lz_d_s11 <= 5'(lead_zeros(64'(det_s10), 32));
     fit_ok_s11 <= |det_s10;
-    num_w_s11 <= 48'(prod_w_low_s10) + (48'(prod_w_high_s10) <<< 9)
-               - $signed({10'd0, prod_l_low_s10}) - (48'(prod_l_high_s10) <<< 9);
+    prod_w_low_s11 <= shifted_ll_s10 * $signed({1'b0, sum_w_s10[8:0]});
+    prod_w_high_s11 <= shifted_ll_s10 * $signed({1'b0, sum_w_s10[16:9]});
+    prod_l_low_s11 <= 38'(sum_lw_s10) * 38'(shifted_l_s10[8:0]);
+    prod_l_high_s11 <= $signed({1'b0, sum_lw_s10}) * $signed(shifted_l_s10[17:9]);
     mant_s_s11 <= mant_s_s10;
     lz_s_s11 <= lz_s_s10;
     ratio_ok_s11 <= ratio_ok_s10;
-    sum_r_s11 <= sum_r_s10;
-    sum_g_s11 <= sum_g_s10;
-    sum_b_s11 <= sum_b_s10;
+    sum_c_s11 <= sum_c_s10;
   end
 
   // ---------------------------------------------------------------
-  // s12 magnitude of Nw, leading zeros of D and the color sums
+  // s12 mantissa of D, the two terms of Nw
   // ---------------------------------------------------------------
 
-  logic [31:0]      det_s12;
-  logic [4:0]       lz_d_s12;
-  logic             fit_ok_s12;
-  logic [46:0]      mag_w_s12;
-  logic             neg_w_s12;
-  logic             zero_w_s12;
-  logic [2:0][16:0] sum_c_s12;
-  logic [2:0][4:0]  lz_c_s12;
-  logic [15:0]      mant_s_s12;
-  logic [4:0]       lz_s_s12;
-  logic             ratio_ok_s12;
+  logic [16:0]        mant_d_s12;
+  logic [4:0]         lz_d_s12;
+  logic               fit_ok_s12;
+  logic signed [46:0] term_w_s12;
+  logic signed [46:0] term_l_s12;
+  logic [15:0]        mant_s_s12;
+  logic [4:0]         lz_s_s12;
+  logic               ratio_ok_s12;
+  logic [2:0][16:0]   sum_c_s12;
 
-  logic [47:0]      minus_w_s11;
-  logic [2:0][16:0] sum_c_s11;
+  logic [31:0]        norm_d_s11;
 
-  assign minus_w_s11 = -num_w_s11;
-  assign sum_c_s11 = {sum_b_s11, sum_g_s11, sum_r_s11};
+  assign norm_d_s11 = det_s11 << lz_d_s11;
 
   always_ff @(posedge clk_math[12]) begin
-    det_s12 <= det_s11;
-    lz_d_s12 <= 5'(lead_zeros(64'(det_s11), 32));
+    mant_d_s12 <= norm_d_s11[30:14];
+    lz_d_s12 <= lz_d_s11;
     fit_ok_s12 <= fit_ok_s11;
-    mag_w_s12 <= num_w_s11[47] ? minus_w_s11[46:0] : num_w_s11[46:0];
-    neg_w_s12 <= num_w_s11[47];
-    zero_w_s12 <= ~|num_w_s11;
-    sum_c_s12 <= sum_c_s11;
-    for (int c = 0; c < 3; c++)
-      lz_c_s12[c] <= 5'(lead_zeros(64'(sum_c_s11[c]), 17));
+    term_w_s12 <= 47'(prod_w_low_s11) + (47'(prod_w_high_s11) <<< 9);
+    term_l_s12 <= $signed({9'd0, prod_l_low_s11}) + (47'(prod_l_high_s11) <<< 9);
     mant_s_s12 <= mant_s_s11;
     lz_s_s12 <= lz_s_s11;
     ratio_ok_s12 <= ratio_ok_s11;
+    sum_c_s12 <= sum_c_s11;
   end
 
   // ---------------------------------------------------------------
-  // s13 normalized mantissas
+  // s13 Nw, partial products of P = mD * mS
   // ---------------------------------------------------------------
 
-  logic [16:0]                mant_d_s13;
-  logic [4:0]                 lz_d_s13;
-  logic [QUOTIENTS-1:0][16:0] mant_n_s13;
-  logic [QUOTIENTS-1:0][5:0]  lz_n_s13;
-  logic [QUOTIENTS-1:0]       neg_s13;
-  logic [QUOTIENTS-1:0]       zero_s13;
-  logic [15:0]                mant_s_s13;
-  logic [4:0]                 lz_s_s13;
-  logic                       fit_ok_s13;
-  logic                       ratio_ok_s13;
+  // Both multiplies of the mantissas, here and from s17 on, split their
+  // second factor into a low and a high half of nine bits.
 
-  logic [31:0]                norm_d_s12;
-  logic [5:0]                 lz_w_s12;
-  logic [46:0]                norm_w_s12;
-  logic [2:0][16:0]           norm_c_s12;
+  logic signed [47:0] num_w_s13;
+  logic [26:0]        part_p_low_s13;
+  logic [26:0]        part_p_high_s13;
+  logic [16:0]        mant_d_s13;
+  logic [4:0]         lz_d_s13;
+  logic               fit_ok_s13;
+  logic [15:0]        mant_s_s13;
+  logic [4:0]         lz_s_s13;
+  logic               ratio_ok_s13;
+  logic [2:0][16:0]   sum_c_s13;
 
-  assign norm_d_s12 = det_s12 << lz_d_s12;
-  assign lz_w_s12 = lead_zeros(64'(mag_w_s12), 47);
-  assign norm_w_s12 = mag_w_s12 << lz_w_s12;
+  logic [17:0]        mant_d_full_s12;
+  logic [17:0]        mant_s_full_s12;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++)
-      norm_c_s12[c] = sum_c_s12[c] << lz_c_s12[c];
-  end
+  assign mant_d_full_s12 = {1'b1, mant_d_s12};
+  assign mant_s_full_s12 = {1'b1, mant_s_s12, 1'b0};
 
   always_ff @(posedge clk_math[13]) begin
-    mant_d_s13 <= norm_d_s12[30:14];
+    num_w_s13 <= 48'(term_w_s12) - 48'(term_l_s12);
+    part_p_low_s13 <= 27'(mant_s_full_s12) * 27'(mant_d_full_s12[8:0]);
+    part_p_high_s13 <= 27'(mant_s_full_s12) * 27'(mant_d_full_s12[17:9]);
+    mant_d_s13 <= mant_d_s12;
     lz_d_s13 <= lz_d_s12;
-    mant_n_s13[0] <= norm_w_s12[45:29];
-    lz_n_s13[0] <= lz_w_s12;
-    for (int c = 0; c < 3; c++) begin
-      mant_n_s13[1+c] <= {norm_c_s12[c][15:0], 1'b0};
-      lz_n_s13[1+c] <= 6'(lz_c_s12[c]);
-    end
-    neg_s13 <= {3'b000, neg_w_s12};
-    zero_s13 <= {~|sum_c_s12[2], ~|sum_c_s12[1], ~|sum_c_s12[0], zero_w_s12};
+    fit_ok_s13 <= fit_ok_s12;
     mant_s_s13 <= mant_s_s12;
     lz_s_s13 <= lz_s_s12;
-    fit_ok_s13 <= fit_ok_s12;
     ratio_ok_s13 <= ratio_ok_s12;
+    sum_c_s13 <= sum_c_s12;
   end
 
   // ---------------------------------------------------------------
-  // s14 to s16 mantissa products, six bits of the first factor a stage
+  // s14 magnitude of Nw, P
   // ---------------------------------------------------------------
 
-  // P = mD * mS, wq takes mN * mS, the colors take mN * mD. The
-  // cofactors are shared, so the split is on the other factor and the
-  // cofactors travel once.
+  // only bits 35:17 of each 36-bit mantissa product are kept, the rest is
+  // truncated
+  logic [46:0]        mag_w_s14;
+  logic               neg_w_s14;
+  logic               zero_w_s14;
+  logic [18:0]        prod_p_s14;
+  logic [16:0]        mant_d_s14;
+  logic [4:0]         lz_d_s14;
+  logic               fit_ok_s14;
+  logic [15:0]        mant_s_s14;
+  logic [4:0]         lz_s_s14;
+  logic               ratio_ok_s14;
+  logic [2:0][16:0]   sum_c_s14;
 
-  logic [15:0]                mant_s_s14;
-  logic [16:0]                mant_d_s14;
-  logic [23:0]                prod_p_s14;
-  logic [QUOTIENTS-1:0][23:0] prod_x_s14;
-  logic [QUOTIENTS-1:0][10:0] mant_n_high_s14;
-  logic [QUOTIENTS-1:0][7:0]  shift_s14;
-  logic [QUOTIENTS-1:0]       neg_s14;
-  logic [QUOTIENTS-1:0]       zero_s14;
-  logic                       fit_ok_s14;
-  logic                       ratio_ok_s14;
+  logic [47:0]        minus_w_s13;
+  logic [35:0]        prod_p_full_s13;
 
-  logic [17:0]                mant_d_full_s13;
-  logic [17:0]                mant_s_full_s13;
-  logic [QUOTIENTS-1:0][17:0] cofactor_s13;
-  logic [QUOTIENTS-1:0][7:0]  shift_s13;
-
-  assign mant_d_full_s13 = {1'b1, mant_d_s13};
-  assign mant_s_full_s13 = {1'b1, mant_s_s13, 1'b0};
-
-  // right shift of the final product, before the renormalization bits
-  always_comb begin
-    cofactor_s13[0] = mant_s_full_s13;
-    shift_s13[0] = 8'(lz_n_s13[0]) - 8'(lz_d_s13) + 8'd18;
-    for (int c = 1; c < QUOTIENTS; c++) begin
-      cofactor_s13[c] = mant_d_full_s13;
-      shift_s13[c] = 8'(lz_n_s13[c]) - 8'(lz_s_s13) + 8'd21;
-    end
-  end
+  assign minus_w_s13 = -num_w_s13;
+  assign prod_p_full_s13 = 36'(part_p_low_s13) + {part_p_high_s13, 9'd0};
 
   always_ff @(posedge clk_math[14]) begin
-    mant_s_s14 <= mant_s_s13;
+    mag_w_s14 <= num_w_s13[47] ? minus_w_s13[46:0] : num_w_s13[46:0];
+    neg_w_s14 <= num_w_s13[47];
+    zero_w_s14 <= ~|num_w_s13;
+    prod_p_s14 <= prod_p_full_s13[35:17];
     mant_d_s14 <= mant_d_s13;
-    prod_p_s14 <= 24'(mant_s_full_s13) * 24'(mant_d_s13[5:0]);
-    for (int q = 0; q < QUOTIENTS; q++) begin
-      prod_x_s14[q] <= 24'(cofactor_s13[q]) * 24'(mant_n_s13[q][5:0]);
-      mant_n_high_s14[q] <= mant_n_s13[q][16:6];
-    end
-    shift_s14 <= shift_s13;
-    neg_s14 <= neg_s13;
-    zero_s14 <= zero_s13;
+    lz_d_s14 <= lz_d_s13;
     fit_ok_s14 <= fit_ok_s13;
+    mant_s_s14 <= mant_s_s13;
+    lz_s_s14 <= lz_s_s13;
     ratio_ok_s14 <= ratio_ok_s13;
+    sum_c_s14 <= sum_c_s13;
   end
 
-  logic [15:0]                mant_s_s15;
-  logic [16:0]                mant_d_s15;
-  logic [29:0]                prod_p_s15;
-  logic [QUOTIENTS-1:0][29:0] prod_x_s15;
-  logic [QUOTIENTS-1:0][4:0]  mant_n_high_s15;
-  logic [QUOTIENTS-1:0][7:0]  shift_s15;
-  logic [QUOTIENTS-1:0]       neg_s15;
-  logic [QUOTIENTS-1:0]       zero_s15;
-  logic                       fit_ok_s15;
-  logic                       ratio_ok_s15;
+  // ---------------------------------------------------------------
+  // s15 leading zeros of Nw, renormalization of P
+  // ---------------------------------------------------------------
 
-  logic [17:0]                mant_d_full_s14;
-  logic [17:0]                mant_s_full_s14;
-  logic [QUOTIENTS-1:0][17:0] cofactor_s14;
-
-  assign mant_d_full_s14 = {1'b1, mant_d_s14};
-  assign mant_s_full_s14 = {1'b1, mant_s_s14, 1'b0};
-  assign cofactor_s14 = {mant_d_full_s14, mant_d_full_s14, mant_d_full_s14, mant_s_full_s14};
+  logic [46:0]        mag_w_s15;
+  logic [5:0]         lz_w_s15;
+  logic               neg_w_s15;
+  logic               zero_w_s15;
+  logic [16:0]        mant_p_s15;
+  logic               top_p_s15;
+  logic [16:0]        mant_d_s15;
+  logic [4:0]         lz_d_s15;
+  logic               fit_ok_s15;
+  logic [15:0]        mant_s_s15;
+  logic [4:0]         lz_s_s15;
+  logic               ratio_ok_s15;
+  logic [2:0][16:0]   sum_c_s15;
 
   always_ff @(posedge clk_math[15]) begin
-    mant_s_s15 <= mant_s_s14;
+    mag_w_s15 <= mag_w_s14;
+    lz_w_s15 <= lead_zeros(64'(mag_w_s14), 47);
+    neg_w_s15 <= neg_w_s14;
+    zero_w_s15 <= zero_w_s14;
+    mant_p_s15 <= prod_p_s14[18] ? prod_p_s14[17:1] : prod_p_s14[16:0];
+    top_p_s15 <= prod_p_s14[18];
     mant_d_s15 <= mant_d_s14;
-    prod_p_s15 <= {24'(mant_s_full_s14) * 24'(mant_d_s14[11:6]), 6'd0} + 30'(prod_p_s14);
-    for (int q = 0; q < QUOTIENTS; q++) begin
-      prod_x_s15[q] <= {24'(cofactor_s14[q]) * 24'(mant_n_high_s14[q][5:0]), 6'd0} + 30'(prod_x_s14[q]);
-      mant_n_high_s15[q] <= mant_n_high_s14[q][10:6];
-    end
-    shift_s15 <= shift_s14;
-    neg_s15 <= neg_s14;
-    zero_s15 <= zero_s14;
+    lz_d_s15 <= lz_d_s14;
     fit_ok_s15 <= fit_ok_s14;
+    mant_s_s15 <= mant_s_s14;
+    lz_s_s15 <= lz_s_s14;
     ratio_ok_s15 <= ratio_ok_s14;
+    sum_c_s15 <= sum_c_s14;
   end
 
-  // only bits 35:17 of each 36-bit product are kept, the rest is truncated
-  logic [18:0]                prod_p_s16;
-  logic [QUOTIENTS-1:0][18:0] prod_x_s16;
+  // ---------------------------------------------------------------
+  // s16 numerator mantissas, shift counts
+  // ---------------------------------------------------------------
+
+  logic [16:0]                mant_p_s16;
+  logic [16:0]                mant_d_s16;
+  logic [15:0]                mant_s_s16;
+  logic [QUOTIENTS-1:0][16:0] mant_n_s16;
   logic [QUOTIENTS-1:0][7:0]  shift_s16;
   logic [QUOTIENTS-1:0]       neg_s16;
   logic [QUOTIENTS-1:0]       zero_s16;
   logic                       fit_ok_s16;
   logic                       ratio_ok_s16;
 
-  logic [17:0]                mant_d_full_s15;
-  logic [17:0]                mant_s_full_s15;
-  logic [QUOTIENTS-1:0][17:0] cofactor_s15;
-  logic [35:0]                prod_p_full_s15;
-  logic [QUOTIENTS-1:0][35:0] prod_x_full_s15;
+  logic [46:0]                norm_w_s15;
+  logic [2:0][4:0]            lz_c_s15;
+  logic [2:0][16:0]           norm_c_s15;
 
-  assign mant_d_full_s15 = {1'b1, mant_d_s15};
-  assign mant_s_full_s15 = {1'b1, mant_s_s15, 1'b0};
-  assign cofactor_s15 = {mant_d_full_s15, mant_d_full_s15, mant_d_full_s15, mant_s_full_s15};
+  assign norm_w_s15 = mag_w_s15 << lz_w_s15;
 
   always_comb begin
-    prod_p_full_s15 = {24'(mant_s_full_s15) * 24'({1'b1, mant_d_s15[16:12]}), 12'd0} + 36'(prod_p_s15);
-    for (int q = 0; q < QUOTIENTS; q++)
-      prod_x_full_s15[q] = {24'(cofactor_s15[q]) * 24'({1'b1, mant_n_high_s15[q]}), 12'd0} + 36'(prod_x_s15[q]);
+    for (int c = 0; c < 3; c++) begin
+      lz_c_s15[c] = 5'(lead_zeros(64'(sum_c_s15[c]), 17));
+      norm_c_s15[c] = sum_c_s15[c] << lz_c_s15[c];
+    end
   end
 
+  // right shift of the final product, before the renormalization of mX
   always_ff @(posedge clk_math[16]) begin
-    prod_p_s16 <= prod_p_full_s15[35:17];
-    for (int q = 0; q < QUOTIENTS; q++)
-      prod_x_s16[q] <= prod_x_full_s15[q][35:17];
-    shift_s16 <= shift_s15;
-    neg_s16 <= neg_s15;
-    zero_s16 <= zero_s15;
+    mant_p_s16 <= mant_p_s15;
+    mant_d_s16 <= mant_d_s15;
+    mant_s_s16 <= mant_s_s15;
+    mant_n_s16[0] <= norm_w_s15[45:29];
+    shift_s16[0] <= 8'(lz_w_s15) - 8'(lz_d_s15) + 8'd18 + 8'(top_p_s15);
+    for (int c = 0; c < 3; c++) begin
+      mant_n_s16[1+c] <= {norm_c_s15[c][15:0], 1'b0};
+      shift_s16[1+c] <= 8'(lz_c_s15[c]) - 8'(lz_s_s15) + 8'd21 + 8'(top_p_s15);
+    end
+    neg_s16 <= {3'b000, neg_w_s15};
+    zero_s16 <= {~|sum_c_s15[2], ~|sum_c_s15[1], ~|sum_c_s15[0], zero_w_s15};
     fit_ok_s16 <= fit_ok_s15;
     ratio_ok_s16 <= ratio_ok_s15;
   end
 
   // ---------------------------------------------------------------
-  // s17 renormalization to 18 bits, final shift count
-  // ---------------------------------------------------------------
-
-  logic [QUOTIENTS-1:0][16:0] mant_x_s17;
-  logic [QUOTIENTS-1:0][7:0]  shift_s17;
-  logic [QUOTIENTS-1:0]       neg_s17;
-  logic [QUOTIENTS-1:0]       zero_s17;
-  logic                       fit_ok_s17;
-  logic                       ratio_ok_s17;
-
-  logic [16:0]                mant_p_s16;
-
-  assign mant_p_s16 = prod_p_s16[18] ? prod_p_s16[17:1] : prod_p_s16[16:0];
-
-  // s = eX - eP - 35 + F becomes a right shift once both top bits are known
-  always_ff @(posedge clk_math[17]) begin
-    for (int q = 0; q < QUOTIENTS; q++) begin
-      mant_x_s17[q] <= prod_x_s16[q][18] ? prod_x_s16[q][17:1] : prod_x_s16[q][16:0];
-      shift_s17[q] <= shift_s16[q] + 8'(prod_p_s16[18]) - 8'(prod_x_s16[q][18]);
-    end
-    neg_s17 <= neg_s16;
-    zero_s17 <= zero_s16;
-    fit_ok_s17 <= fit_ok_s16;
-    ratio_ok_s17 <= ratio_ok_s16;
-  end
-
-  // ---------------------------------------------------------------
-  // s17 to s21 reciprocal, quotient terms wait
+  // s17 to s21 reciprocal
   // ---------------------------------------------------------------
 
   logic [17:0] recip_s21;
@@ -460,15 +419,64 @@ module hru_solver (
     .mant_s16(mant_p_s16),
     .recip_s21(recip_s21));
 
-  logic [QUOTIENTS-1:0][16:0] mant_x_s18, mant_x_s19, mant_x_s20, mant_x_s21;
-  logic [QUOTIENTS-1:0][7:0]  shift_s18, shift_s19, shift_s20, shift_s21;
-  logic [QUOTIENTS-1:0]       neg_s18, neg_s19, neg_s20, neg_s21;
-  logic [QUOTIENTS-1:0]       zero_s18, zero_s19, zero_s20, zero_s21;
-  logic                       fit_ok_s18, fit_ok_s19, fit_ok_s20, fit_ok_s21;
-  logic                       ratio_ok_s18, ratio_ok_s19, ratio_ok_s20, ratio_ok_s21;
+  // ---------------------------------------------------------------
+  // s17 partial products of mX = mN * mC
+  // ---------------------------------------------------------------
+
+  // wq takes mN * mS, the colors take mN * mD.
+
+  logic [QUOTIENTS-1:0][26:0] part_x_low_s17;
+  logic [QUOTIENTS-1:0][26:0] part_x_high_s17;
+  logic [QUOTIENTS-1:0][7:0]  shift_s17;
+  logic [QUOTIENTS-1:0]       neg_s17;
+  logic [QUOTIENTS-1:0]       zero_s17;
+  logic                       fit_ok_s17;
+  logic                       ratio_ok_s17;
+
+  logic [QUOTIENTS-1:0][17:0] cofactor_s16;
+  logic [QUOTIENTS-1:0][17:0] mant_n_full_s16;
+
+  always_comb begin
+    cofactor_s16[0] = {1'b1, mant_s_s16, 1'b0};
+    for (int c = 1; c < QUOTIENTS; c++)
+      cofactor_s16[c] = {1'b1, mant_d_s16};
+    for (int q = 0; q < QUOTIENTS; q++)
+      mant_n_full_s16[q] = {1'b1, mant_n_s16[q]};
+  end
+
+  always_ff @(posedge clk_math[17]) begin
+    for (int q = 0; q < QUOTIENTS; q++) begin
+      part_x_low_s17[q] <= 27'(cofactor_s16[q]) * 27'(mant_n_full_s16[q][8:0]);
+      part_x_high_s17[q] <= 27'(cofactor_s16[q]) * 27'(mant_n_full_s16[q][17:9]);
+    end
+    shift_s17 <= shift_s16;
+    neg_s17 <= neg_s16;
+    zero_s17 <= zero_s16;
+    fit_ok_s17 <= fit_ok_s16;
+    ratio_ok_s17 <= ratio_ok_s16;
+  end
+
+  // ---------------------------------------------------------------
+  // s18 mX
+  // ---------------------------------------------------------------
+
+  logic [QUOTIENTS-1:0][18:0] prod_x_s18;
+  logic [QUOTIENTS-1:0][7:0]  shift_s18;
+  logic [QUOTIENTS-1:0]       neg_s18;
+  logic [QUOTIENTS-1:0]       zero_s18;
+  logic                       fit_ok_s18;
+  logic                       ratio_ok_s18;
+
+  logic [QUOTIENTS-1:0][35:0] prod_x_full_s17;
+
+  always_comb begin
+    for (int q = 0; q < QUOTIENTS; q++)
+      prod_x_full_s17[q] = 36'(part_x_low_s17[q]) + {part_x_high_s17[q], 9'd0};
+  end
 
   always_ff @(posedge clk_math[18]) begin
-    mant_x_s18 <= mant_x_s17;
+    for (int q = 0; q < QUOTIENTS; q++)
+      prod_x_s18[q] <= prod_x_full_s17[q][35:17];
     shift_s18 <= shift_s17;
     neg_s18 <= neg_s17;
     zero_s18 <= zero_s17;
@@ -476,14 +484,39 @@ module hru_solver (
     ratio_ok_s18 <= ratio_ok_s17;
   end
 
+  // ---------------------------------------------------------------
+  // s19 renormalization of mX, final shift count
+  // ---------------------------------------------------------------
+
+  logic [QUOTIENTS-1:0][16:0] mant_x_s19;
+  logic [QUOTIENTS-1:0][7:0]  shift_s19;
+  logic [QUOTIENTS-1:0]       neg_s19;
+  logic [QUOTIENTS-1:0]       zero_s19;
+  logic                       fit_ok_s19;
+  logic                       ratio_ok_s19;
+
+  // s = eX - eP - 35 + F becomes a right shift once both top bits are known
   always_ff @(posedge clk_math[19]) begin
-    mant_x_s19 <= mant_x_s18;
-    shift_s19 <= shift_s18;
+    for (int q = 0; q < QUOTIENTS; q++) begin
+      mant_x_s19[q] <= prod_x_s18[q][18] ? prod_x_s18[q][17:1] : prod_x_s18[q][16:0];
+      shift_s19[q] <= shift_s18[q] - 8'(prod_x_s18[q][18]);
+    end
     neg_s19 <= neg_s18;
     zero_s19 <= zero_s18;
     fit_ok_s19 <= fit_ok_s18;
     ratio_ok_s19 <= ratio_ok_s18;
   end
+
+  // ---------------------------------------------------------------
+  // s20 and s21 quotient terms wait for the reciprocal
+  // ---------------------------------------------------------------
+
+  logic [QUOTIENTS-1:0][16:0] mant_x_s20, mant_x_s21;
+  logic [QUOTIENTS-1:0][7:0]  shift_s20, shift_s21;
+  logic [QUOTIENTS-1:0]       neg_s20, neg_s21;
+  logic [QUOTIENTS-1:0]       zero_s20, zero_s21;
+  logic                       fit_ok_s20, fit_ok_s21;
+  logic                       ratio_ok_s20, ratio_ok_s21;
 
   always_ff @(posedge clk_math[20]) begin
     mant_x_s20 <= mant_x_s19;
@@ -504,23 +537,28 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s22 to s24 u = mX * y, six bits of mX a stage
+  // s22 partial products of u = mX * y
   // ---------------------------------------------------------------
 
-  logic [17:0]                recip_s22;
-  logic [QUOTIENTS-1:0][23:0] prod_u_s22;
-  logic [QUOTIENTS-1:0][10:0] mant_x_high_s22;
+  logic [QUOTIENTS-1:0][26:0] part_u_low_s22;
+  logic [QUOTIENTS-1:0][26:0] part_u_high_s22;
   logic [QUOTIENTS-1:0][7:0]  shift_s22;
   logic [QUOTIENTS-1:0]       neg_s22;
   logic [QUOTIENTS-1:0]       zero_s22;
   logic                       fit_ok_s22;
   logic                       ratio_ok_s22;
 
+  logic [QUOTIENTS-1:0][17:0] mant_x_full_s21;
+
+  always_comb begin
+    for (int q = 0; q < QUOTIENTS; q++)
+      mant_x_full_s21[q] = {1'b1, mant_x_s21[q]};
+  end
+
   always_ff @(posedge clk_math[22]) begin
-    recip_s22 <= recip_s21;
     for (int q = 0; q < QUOTIENTS; q++) begin
-      prod_u_s22[q] <= 24'(recip_s21) * 24'(mant_x_s21[q][5:0]);
-      mant_x_high_s22[q] <= mant_x_s21[q][16:6];
+      part_u_low_s22[q] <= 27'(recip_s21) * 27'(mant_x_full_s21[q][8:0]);
+      part_u_high_s22[q] <= 27'(recip_s21) * 27'(mant_x_full_s21[q][17:9]);
     end
     shift_s22 <= shift_s21;
     neg_s22 <= neg_s21;
@@ -529,9 +567,11 @@ module hru_solver (
     ratio_ok_s22 <= ratio_ok_s21;
   end
 
-  logic [17:0]                recip_s23;
-  logic [QUOTIENTS-1:0][29:0] prod_u_s23;
-  logic [QUOTIENTS-1:0][4:0]  mant_x_high_s23;
+  // ---------------------------------------------------------------
+  // s23 u
+  // ---------------------------------------------------------------
+
+  logic [QUOTIENTS-1:0][35:0] prod_u_s23;
   logic [QUOTIENTS-1:0][7:0]  shift_s23;
   logic [QUOTIENTS-1:0]       neg_s23;
   logic [QUOTIENTS-1:0]       zero_s23;
@@ -539,11 +579,8 @@ module hru_solver (
   logic                       ratio_ok_s23;
 
   always_ff @(posedge clk_math[23]) begin
-    recip_s23 <= recip_s22;
-    for (int q = 0; q < QUOTIENTS; q++) begin
-      prod_u_s23[q] <= {24'(recip_s22) * 24'(mant_x_high_s22[q][5:0]), 6'd0} + 30'(prod_u_s22[q]);
-      mant_x_high_s23[q] <= mant_x_high_s22[q][10:6];
-    end
+    for (int q = 0; q < QUOTIENTS; q++)
+      prod_u_s23[q] <= 36'(part_u_low_s22[q]) + {part_u_high_s22[q], 9'd0};
     shift_s23 <= shift_s22;
     neg_s23 <= neg_s22;
     zero_s23 <= zero_s22;
@@ -551,17 +588,36 @@ module hru_solver (
     ratio_ok_s23 <= ratio_ok_s22;
   end
 
-  logic [QUOTIENTS-1:0][35:0] prod_u_s24;
-  logic [QUOTIENTS-1:0][7:0]  shift_s24;
+  // ---------------------------------------------------------------
+  // s24 final shift, overflow of the magnitude
+  // ---------------------------------------------------------------
+
+  // u lies in [2^34 - 2^17, 2^36) for every reciprocal, so a shift to the
+  // left always saturates and is not built. A shift of zero saturates
+  // through the bits above the limit.
+
+  logic [QUOTIENTS-1:0][18:0] shifted_s24;
+  logic [QUOTIENTS-1:0]       over_s24;
   logic [QUOTIENTS-1:0]       neg_s24;
   logic [QUOTIENTS-1:0]       zero_s24;
   logic                       fit_ok_s24;
   logic                       ratio_ok_s24;
 
+  logic [QUOTIENTS-1:0][5:0]  amount_s23;
+  logic [QUOTIENTS-1:0][35:0] shifted_s23;
+
+  always_comb begin
+    for (int q = 0; q < QUOTIENTS; q++) begin
+      amount_s23[q] = shift_s23[q][7:6] == 2'b00 ? shift_s23[q][5:0] : 6'd63;
+      shifted_s23[q] = prod_u_s23[q] >> amount_s23[q];
+    end
+  end
+
   always_ff @(posedge clk_math[24]) begin
-    for (int q = 0; q < QUOTIENTS; q++)
-      prod_u_s24[q] <= {24'(recip_s23) * 24'({1'b1, mant_x_high_s23[q]}), 12'd0} + 36'(prod_u_s23[q]);
-    shift_s24 <= shift_s23;
+    for (int q = 0; q < QUOTIENTS; q++) begin
+      shifted_s24[q] <= shifted_s23[q][18:0];
+      over_s24[q] <= shift_s23[q][7] || (shifted_s23[q] >> LIMIT_BITS[q]) != 36'd0;
+    end
     neg_s24 <= neg_s23;
     zero_s24 <= zero_s23;
     fit_ok_s24 <= fit_ok_s23;
@@ -569,12 +625,8 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s25 final shift and saturation of the magnitude
+  // s25 saturation of the magnitude
   // ---------------------------------------------------------------
-
-  // u lies in [2^34 - 2^17, 2^36) for every reciprocal, so a shift to the
-  // left always saturates and is not built. A shift of zero saturates
-  // through the bits above the limit.
 
   logic [QUOTIENTS-1:0][18:0] mag_s25;
   logic [QUOTIENTS-1:0]       neg_s25;
@@ -582,22 +634,9 @@ module hru_solver (
   logic                       fit_ok_s25;
   logic                       ratio_ok_s25;
 
-  logic [QUOTIENTS-1:0][5:0]  amount_s24;
-  logic [QUOTIENTS-1:0][35:0] shifted_s24;
-  logic [QUOTIENTS-1:0]       over_s24;
-  logic [QUOTIENTS-1:0][18:0] mag_s24;
-
-  always_comb begin
-    for (int q = 0; q < QUOTIENTS; q++) begin
-      amount_s24[q] = shift_s24[q][7:6] == 2'b00 ? shift_s24[q][5:0] : 6'd63;
-      shifted_s24[q] = prod_u_s24[q] >> amount_s24[q];
-      over_s24[q] = shift_s24[q][7] || (shifted_s24[q] >> LIMIT_BITS[q]) != 36'd0;
-      mag_s24[q] = over_s24[q] ? 19'((36'd1 << LIMIT_BITS[q]) - 36'd1) : 19'(shifted_s24[q]);
-    end
-  end
-
   always_ff @(posedge clk_math[25]) begin
-    mag_s25 <= mag_s24;
+    for (int q = 0; q < QUOTIENTS; q++)
+      mag_s25[q] <= over_s24[q] ? 19'((36'd1 << LIMIT_BITS[q]) - 36'd1) : shifted_s24[q];
     neg_s25 <= neg_s24;
     zero_s25 <= zero_s24;
     fit_ok_s25 <= fit_ok_s24;

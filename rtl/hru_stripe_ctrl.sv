@@ -86,8 +86,10 @@ module hru_stripe_ctrl
   } mode_t;
 
   mode_t       mode_q;
+  mode_t       mode;
   mode_t       mode_d;
   logic [9:0]  pair_q;
+  logic [9:0]  pair;
   logic [9:0]  pair_d;
   logic [1:0]  row_q;
   logic [1:0]  row_d;
@@ -95,13 +97,33 @@ module hru_stripe_ctrl
   logic [2:0]  slot_d;
   logic [2:0]  slot_next;
   logic [4:0]  slot_valid_q;
+  logic [4:0]  slot_valid;
   logic [4:0]  slot_valid_d;
+  logic [11:0] slot_ring;
   logic        flush_q;
   logic        flush_d;
   logic        last_flush_q;
   logic        last_flush_d;
   logic        eof_seen_q;
+  logic        eof_seen;
   logic        eof_seen_d;
+
+  logic        taken_pair_q;
+  logic        stray_q;
+  logic        sof_q;
+  logic        eol_q;
+  logic        eof_q;
+  logic        taken_end;
+  logic        at_last;
+  logic        at_half;
+  logic        at_zero;
+  logic        at_one;
+  logic [8:0]  word_now;
+  logic [8:0]  word_next;
+  logic [8:0]  word;
+  logic        expect_pair;
+  logic        ready_taken;
+  logic        ready_idle;
 
   logic        adv_q;
   logic        adv_d;
@@ -110,6 +132,7 @@ module hru_stripe_ctrl
   logic        in_ready_q;
   logic        in_ready_d;
   logic        accept;
+  logic        start_pair;
   logic        need_config;
   logic        drained;
   logic [5:0]  inflight_q;
@@ -118,12 +141,12 @@ module hru_stripe_ctrl
   logic        take_d;
   logic        done_d;
   err_t        err_d;
-  logic        at_end;
   logic        pad_follows;
 
   logic        tok_valid;
   logic        tok_pix;
   logic        tok_pad;
+  logic        tok_flush;
   logic [4:0]  tok_rows;
   logic        tok_center;
   logic        tok_sof;
@@ -132,7 +155,11 @@ module hru_stripe_ctrl
 
   logic [9:0]  half;
   logic [9:0]  last_pair;
+  logic [9:0]  second_last;
+  logic        single_pair;
   logic [8:0]  start_word;
+  logic [8:0]  start_next;
+  logic [8:0]  pad_word;
 
   logic        sof_s01;
   logic        eol_s01;
@@ -165,48 +192,118 @@ module hru_stripe_ctrl
   // Stripe geometry
   // ---------------------------------------------------------------
 
-  assign half       = line_pairs;
-  assign last_pair  = half - 10'd1;
-  assign start_word = 9'd256 - half[9:1];
+  // The settings change only between frames with the pipeline drained, and
+  // no pair is taken on the edge after a load, so the geometry is taken
+  // from registers that follow the settings one edge late.
+  always_ff @(posedge clk_free) begin
+    half        <= line_pairs;
+    last_pair   <= line_pairs - 10'd1;
+    second_last <= line_pairs - 10'd2;
+    single_pair <= line_pairs == 10'd1;
+    start_word  <= 9'd256 - line_pairs[9:1];
+    start_next  <= 9'd257 - line_pairs[9:1];
+    pad_word    <= 9'd256 - line_pairs[9:1] + line_pairs[8:0];
+  end
 
-  assign accept      = in_valid & in_ready;
+  // ---------------------------------------------------------------
+  // Pair taken on the last edge
+  // ---------------------------------------------------------------
+
+  // The input ports reach only the s01 register, in_ready and the few
+  // registers below. A taken pair moves the counters one edge later, and
+  // until then the sequencer works from the registered state with that
+  // pair applied (mode, pair, slot_valid and eof_seen below).
+  assign accept     = in_valid & in_ready;
+  assign start_pair = (mode == ROW) | ((mode == IDLE) & in_sof);
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      taken_pair_q <= 1'b0;
+      stray_q      <= 1'b0;
+    end
+    else begin
+      taken_pair_q <= accept & start_pair;
+      stray_q      <= accept & (mode == IDLE) & ~in_sof;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    sof_q <= in_sof;
+    eol_q <= in_eol;
+    eof_q <= in_eof;
+  end
+
+  assign taken_end = pair_q == last_pair;
+  assign word_now  = start_word + pair_q[8:0];
+  assign word_next = start_next + pair_q[8:0];
+
+  // The pair compares and the word are also found for both cases, so that
+  // taken_pair_q only selects.
+  always_comb begin
+    mode       = mode_q;
+    pair       = pair_q;
+    word       = word_now;
+    slot_valid = slot_valid_q;
+    eof_seen   = eof_seen_q;
+    at_last    = taken_end;
+    at_half    = pair_q == half;
+    at_zero    = pair_q == 10'd0;
+    at_one     = pair_q == 10'd1;
+    if (taken_pair_q) begin
+      mode       = taken_end ? PAD : ROW;
+      pair       = taken_end ? half : pair_q + 10'd1;
+      word       = taken_end ? pad_word : word_next;
+      slot_valid = (pair_q == 10'd0) ? slot_valid_q | 5'(5'd1 << slot_q) : slot_valid_q;
+      eof_seen   = eof_seen_q | eof_q;
+      at_last    = ~taken_end & (pair_q == second_last);
+      at_half    = taken_end;
+      at_zero    = 1'b0;
+      at_one     = taken_end ? single_pair : pair_q == 10'd0;
+    end
+  end
+
+  // marker checks of the pair taken on the last edge
+  always_comb begin
+    err_d             = '0;
+    err_d.sof_missing = stray_q;
+    if (taken_pair_q) begin
+      err_d.sof_inside  = sof_q & (mode_q == ROW);
+      err_d.eol_early   = eol_q & ~taken_end;
+      err_d.eol_missing = taken_end & ~eol_q;
+      err_d.eof_early   = eof_q & ~taken_end;
+    end
+  end
+
   assign need_config = cfg_pending | ~cfg_loaded;
   assign drained     = ~valid_s01 & (inflight_q == 6'd0);
-  assign pad_follows = (half == 10'd1) & (pair_q == half);
+  assign pad_follows = single_pair & at_half;
   assign slot_next   = (slot_q == 3'd4) ? 3'd0 : slot_q + 3'd1;
 
   // ---------------------------------------------------------------
   // Token sequencer
   // ---------------------------------------------------------------
 
+  // A pair taken on this edge is applied on the next one, so the state
+  // below moves only by pads, flushes and settings loads. In IDLE a pair
+  // with in_sof overrides the move to TAKE on the next edge. No pair is
+  // pending in FLUSH, which therefore counts from pair_q.
   always_comb begin
-    mode_d         = mode_q;
-    pair_d         = pair_q;
-    row_d          = row_q;
-    slot_d         = slot_q;
-    slot_valid_d   = slot_valid_q;
-    flush_d        = flush_q;
-    last_flush_d   = last_flush_q;
-    eof_seen_d     = eof_seen_q;
-    done_d         = 1'b0;
-    err_d          = '0;
-    at_end         = 1'b0;
-    tok_valid      = 1'b0;
-    tok_pix        = 1'b0;
-    tok_pad        = 1'b0;
+    mode_d       = mode;
+    pair_d       = pair;
+    row_d        = row_q;
+    slot_d       = slot_q;
+    slot_valid_d = slot_valid;
+    flush_d      = flush_q;
+    last_flush_d = last_flush_q;
+    eof_seen_d   = eof_seen;
+    done_d       = 1'b0;
+    tok_pad      = 1'b0;
+    tok_flush    = 1'b0;
 
-    case (mode_q)
+    case (mode)
       // waiting for the start of a frame
       IDLE: begin
-        if (accept & in_sof) begin
-          tok_valid = 1'b1;
-          tok_pix   = 1'b1;
-        end
-        else if (accept) begin
-          err_d.sof_missing = 1'b1;
-        end
-
-        if (~(accept & in_sof) & need_config) begin
+        if (need_config) begin
           mode_d = TAKE;
         end
       end
@@ -230,22 +327,15 @@ module hru_stripe_ctrl
         end
       end
 
+      // left by the pair that ends the line, one edge late
       ROW: begin
-        if (accept) begin
-          tok_valid = 1'b1;
-          tok_pix   = 1'b1;
-          if (in_sof) begin
-            err_d.sof_inside = 1'b1;
-          end
-        end
       end
 
       FLUSH: begin
         if (adv_q) begin
-          tok_valid = 1'b1;
-          at_end    = pair_q == last_pair;
-          pair_d    = at_end ? half : pair_q + 10'd1;
-          if (at_end) begin
+          tok_flush = 1'b1;
+          pair_d    = at_last ? half : pair_q + 10'd1;
+          if (at_last) begin
             mode_d = PAD;
           end
         end
@@ -254,10 +344,9 @@ module hru_stripe_ctrl
       // one pad slot a line, two when W = 2
       PAD: begin
         if (adv_q) begin
-          tok_valid = 1'b1;
-          tok_pad   = 1'b1;
+          tok_pad = 1'b1;
           if (pad_follows) begin
-            pair_d = pair_q + 10'd1;
+            pair_d = half + 10'd1;
           end
           else begin
             pair_d = '0;
@@ -273,11 +362,11 @@ module hru_stripe_ctrl
               last_flush_d = 1'b0;
               eof_seen_d   = 1'b0;
             end
-            else if (flush_q | eof_seen_q) begin
-              mode_d                  = FLUSH;
-              last_flush_d            = flush_q;
-              flush_d                 = 1'b1;
-              slot_valid_d[slot_next] = 1'b0;
+            else if (flush_q | eof_seen) begin
+              mode_d       = FLUSH;
+              last_flush_d = flush_q;
+              flush_d      = 1'b1;
+              slot_valid_d = slot_valid & ~5'(5'd1 << slot_next);
             end
             else begin
               mode_d = ROW;
@@ -290,37 +379,29 @@ module hru_stripe_ctrl
         mode_d = IDLE;
       end
     endcase
+  end
 
-    // input pair, marker checks
-    if (tok_pix) begin
-      at_end            = pair_q == last_pair;
-      err_d.eol_early   = in_eol & ~at_end;
-      err_d.eol_missing = at_end & ~in_eol;
-      err_d.eof_early   = in_eof & ~at_end;
-      eof_seen_d        = eof_seen_d | in_eof;
-      pair_d            = at_end ? half : pair_q + 10'd1;
-      mode_d            = at_end ? PAD : ROW;
-      if (pair_q == 10'd0) begin
-        slot_valid_d[slot_q] = 1'b1;
+  // pixel, pad or flush slot entering s01 on this edge
+  assign tok_pix   = accept & start_pair;
+  assign tok_valid = tok_pix | tok_pad | tok_flush;
+
+  // Window rows r-1 .. r-4 from the slot valid bits. The ring repeats the
+  // five bits so that no index passes its end.
+  assign slot_ring = {2'b00, slot_valid, slot_valid};
+
+  always_comb begin
+    tok_rows = '0;
+    if (~tok_pad) begin
+      tok_rows[0] = tok_pix;
+      for (int k = 1; k < 5; k++) begin
+        tok_rows[k] = slot_ring[int'(slot_q) + 5 - k];
       end
     end
   end
 
-  // window rows r-1 .. r-4 from the slot valid bits
-  always_comb begin
-    tok_rows = '0;
-    for (int k = 1; k < 5; k++) begin
-      tok_rows[k] = slot_valid_q[(int'(slot_q) + 5 - k) % 5];
-    end
-    tok_rows[0] = tok_pix;
-    if (tok_pad) begin
-      tok_rows = '0;
-    end
-  end
-
   // completed center and its output markers
-  assign tok_center = tok_valid & (row_q >= 2'd2) & (pair_q != 10'd0) & ~(tok_pad & (pair_q != half));
-  assign tok_sof    = tok_center & (row_q == 2'd2) & (pair_q == 10'd1);
+  assign tok_center = tok_valid & (row_q >= 2'd2) & ~at_zero & ~(tok_pad & ~at_half);
+  assign tok_sof    = tok_center & (row_q == 2'd2) & at_one;
   assign tok_eol    = tok_center & tok_pad;
   assign tok_eof    = tok_eol & flush_q & last_flush_q;
 
@@ -359,8 +440,13 @@ module hru_stripe_ctrl
 
   assign take_d = mode_d == LOAD;
 
-  // in_ready is only raised for a cycle in which adv is also high
-  assign in_ready_d = adv_d & ((mode_d == ROW) | ((mode_d == IDLE) & ~need_config));
+  // in_ready is only raised for a cycle in which adv is also high. Whether
+  // the next edge expects a pair is found from the state for both cases
+  // of this edge, and accept only selects.
+  assign expect_pair = (mode_d == ROW) | ((mode_d == IDLE) & ~need_config);
+  assign ready_taken = adv_d & ~at_last;
+  assign ready_idle  = adv_d & expect_pair;
+  assign in_ready_d  = (accept & start_pair) ? ready_taken : ready_idle;
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
@@ -412,7 +498,7 @@ module hru_stripe_ctrl
     else if (adv_q) begin
       valid_s01      <= tok_valid;
       pix_s01        <= tok_pix;
-      line_start_s01 <= tok_valid & ~tok_pad & (pair_q == 10'd0);
+      line_start_s01 <= tok_valid & ~tok_pad & at_zero;
       center_s01     <= tok_center;
       sof_s01        <= tok_sof;
       eol_s01        <= tok_eol;
@@ -449,7 +535,7 @@ module hru_stripe_ctrl
 
   always_ff @(posedge clk_free) begin
     if (adv_bus_q[4]) begin
-      word_s01       <= start_word + pair_q[8:0];
+      word_s01       <= word;
       write_slot_s01 <= slot_q;
       row_valid_s01  <= tok_rows;
     end
@@ -603,7 +689,7 @@ module hru_stripe_ctrl
   // Root clock gate enable
   // ---------------------------------------------------------------
 
-  assign dp_enable = valid_s01 | (inflight_q != 6'd0) | out_valid_q | skid_any | (mode_q == PAD) | (mode_q == FLUSH);
+  assign dp_enable = valid_s01 | (inflight_q != 6'd0) | out_valid_q | skid_any | (mode == PAD) | (mode == FLUSH);
 
   // ---------------------------------------------------------------
   // Assertions
@@ -615,7 +701,7 @@ module hru_stripe_ctrl
       assert (~(skid_write & ~skid_read & (skid_count_q == 2'd2)));
       assert (~skid_any | out_valid_q);
       assert (valid_s35 == {LANES{side_s[DEPTH][3]}});
-      assert ((mode_q != IDLE) | ((pair_q == '0) & (row_q == '0) & (slot_q == '0) & (slot_valid_q == '0)));
+      assert ((mode != IDLE) | ((pair == '0) & (row_q == '0) & (slot_q == '0) & (slot_valid == '0)));
     end
   end
 

@@ -75,6 +75,10 @@ module hru_window_acc
     logic [28:0] lw;
   } window_t;
 
+  // carry-save form, index 0 the sum word and 1 the carry word
+  typedef column_t [1:0] column_pair_t;
+  typedef window_t [1:0] window_pair_t;
+
   function automatic pixel_t pixel(input logic [111:0] record, input logic usable);
     logic keep;
     keep     = usable & (record[111:108] == 4'd0);
@@ -88,18 +92,19 @@ module hru_window_acc
     pixel.lw = keep ? record[107:84] : '0;
   endfunction
 
-  function automatic column_t column_sum(input pixel_t p [5]);
-    column_sum = '0;
-    for (int k = 0; k < 5; k++) begin
-      column_sum.n  = column_sum.n + 3'(p[k].n);
-      column_sum.l  = column_sum.l + 15'(p[k].l);
-      column_sum.w  = column_sum.w + 15'(p[k].w);
-      column_sum.r  = column_sum.r + 15'(p[k].r);
-      column_sum.g  = column_sum.g + 15'(p[k].g);
-      column_sum.b  = column_sum.b + 15'(p[k].b);
-      column_sum.ll = column_sum.ll + 27'(p[k].ll);
-      column_sum.lw = column_sum.lw + 27'(p[k].lw);
-    end
+  // lowest bit of every field, cleared in a shifted carry word
+  localparam column_t COLUMN_LOW = '{n: 3'd1, l: 15'd1, w: 15'd1, r: 15'd1, g: 15'd1, b: 15'd1, ll: 27'd1, lw: 27'd1};
+  localparam window_t WINDOW_LOW = '{n: 5'd1, l: 17'd1, w: 17'd1, r: 17'd1, g: 17'd1, b: 17'd1, ll: 29'd1, lw: 29'd1};
+
+  function automatic column_t extend(input pixel_t p);
+    extend.n  = 3'(p.n);
+    extend.l  = 15'(p.l);
+    extend.w  = 15'(p.w);
+    extend.r  = 15'(p.r);
+    extend.g  = 15'(p.g);
+    extend.b  = 15'(p.b);
+    extend.ll = 27'(p.ll);
+    extend.lw = 27'(p.lw);
   endfunction
 
   function automatic window_t widen(input column_t a);
@@ -113,15 +118,69 @@ module hru_window_acc
     widen.lw = 29'(a.lw);
   endfunction
 
-  function automatic window_t window_add(input window_t a, input window_t b, input window_t c);
-    window_add.n  = a.n + b.n + c.n;
-    window_add.l  = a.l + b.l + c.l;
-    window_add.w  = a.w + b.w + c.w;
-    window_add.r  = a.r + b.r + c.r;
-    window_add.g  = a.g + b.g + c.g;
-    window_add.b  = a.b + b.b + c.b;
-    window_add.ll = a.ll + b.ll + c.ll;
-    window_add.lw = a.lw + b.lw + c.lw;
+  // Carry-save words hold every field in two parts whose true sum is below
+  // the field's range, so a carry shifted out of a field is always zero and
+  // the parts never need a wider field.
+  function automatic column_t column_carry(input column_t a, input column_t b, input column_t c);
+    column_carry = column_t'((((a & b) | (a & c) | (b & c)) << 1) & ~COLUMN_LOW);
+  endfunction
+
+  function automatic window_t window_carry(input window_t a, input window_t b, input window_t c);
+    window_carry = window_t'((((a & b) | (a & c) | (b & c)) << 1) & ~WINDOW_LOW);
+  endfunction
+
+  // five rows of one column to a sum and a carry word
+  function automatic column_pair_t column_reduce(input pixel_t p [5]);
+    column_t first_sum;
+    column_t first_carry;
+    column_t second_sum;
+    column_t second_carry;
+
+    first_sum        = extend(p[0]) ^ extend(p[1]) ^ extend(p[2]);
+    first_carry      = column_carry(extend(p[0]), extend(p[1]), extend(p[2]));
+    second_sum       = first_sum ^ first_carry ^ extend(p[3]);
+    second_carry     = column_carry(first_sum, first_carry, extend(p[3]));
+    column_reduce[0] = second_sum ^ second_carry ^ extend(p[4]);
+    column_reduce[1] = column_carry(second_sum, second_carry, extend(p[4]));
+  endfunction
+
+  function automatic window_pair_t window_reduce(input window_t a, input window_t b, input window_t c);
+    window_reduce[0] = a ^ b ^ c;
+    window_reduce[1] = window_carry(a, b, c);
+  endfunction
+
+  // four carry-save words to two
+  function automatic window_pair_t reduce_four(input window_pair_t x, input window_pair_t y);
+    window_pair_t first;
+
+    first       = window_reduce(x[0], x[1], y[0]);
+    reduce_four = window_reduce(first[0], first[1], y[1]);
+  endfunction
+
+  // six carry-save words to two
+  function automatic window_pair_t reduce_six(input window_pair_t x, input window_pair_t y, input window_pair_t z);
+    window_pair_t first;
+    window_pair_t second;
+
+    first      = window_reduce(x[0], x[1], y[0]);
+    second     = window_reduce(y[1], z[0], z[1]);
+    reduce_six = reduce_four(first, second);
+  endfunction
+
+  function automatic window_pair_t widen_pair(input column_pair_t a);
+    widen_pair[0] = widen(a[0]);
+    widen_pair[1] = widen(a[1]);
+  endfunction
+
+  function automatic window_t window_add(input window_t a, input window_t b);
+    window_add.n  = a.n + b.n;
+    window_add.l  = a.l + b.l;
+    window_add.w  = a.w + b.w;
+    window_add.r  = a.r + b.r;
+    window_add.g  = a.g + b.g;
+    window_add.b  = a.b + b.b;
+    window_add.ll = a.ll + b.ll;
+    window_add.lw = a.lw + b.lw;
   endfunction
 
   // ---------------------------------------------------------------
@@ -142,14 +201,14 @@ module hru_window_acc
   logic [119:0]  center_s05;
 
   logic          complete_s06;
-  column_t       column_s06 [2];
-  column_t       previous_s06 [2];
-  column_t       earlier_s06 [2];
+  column_pair_t  column_s06 [2];
+  window_pair_t  pair_sum_s06;
+  column_pair_t  odd_s06;
+  window_pair_t  older_s06 [2];
   logic [119:0]  center_s06;
 
   logic          complete_s07;
-  window_t       left_s07 [2];
-  window_t       right_s07 [2];
+  window_pair_t  window_s07 [2];
   logic [119:0]  center_s07;
 
   window_t       window_s08 [2];
@@ -265,31 +324,43 @@ module hru_window_acc
   // Column sums and history (s06)
   // ---------------------------------------------------------------
 
+  // Columns stay in carry-save form. The older columns of each window
+  // (2p-4 .. 2p-1 for lane 0, 2p-3 .. 2p-1 for lane 1) are summed here,
+  // one token ahead, which leaves s07 only the newest columns to add.
   always_ff @(posedge clk_s06) begin
     for (int c = 0; c < 2; c++) begin
-      column_s06[c]   <= column_sum(pixel_s05[c]);
-      previous_s06[c] <= line_start_s05 ? '0 : column_s06[c];
-      earlier_s06[c]  <= line_start_s05 ? '0 : previous_s06[c];
+      column_s06[c] <= column_reduce(pixel_s05[c]);
     end
+
+    if (line_start_s05) begin
+      pair_sum_s06     <= '0;
+      odd_s06      <= '0;
+      older_s06[0] <= '0;
+      older_s06[1] <= '0;
+    end else begin
+      pair_sum_s06     <= reduce_four(widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+      odd_s06      <= column_s06[1];
+      older_s06[0] <= reduce_six(pair_sum_s06, widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+      older_s06[1] <= reduce_six(widen_pair(odd_s06), widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+    end
+
     center_s06 <= center_s05;
   end
 
   // ---------------------------------------------------------------
-  // Row sums (s07, s08)
+  // Window sums (s07, s08)
   // ---------------------------------------------------------------
 
   // lane 0 spans columns 2p-4 .. 2p, lane 1 spans 2p-3 .. 2p+1
   always_ff @(posedge clk_s07) begin
-    left_s07[0]  <= window_add(widen(earlier_s06[0]), widen(earlier_s06[1]), widen(previous_s06[0]));
-    right_s07[0] <= window_add(widen(previous_s06[1]), widen(column_s06[0]), '0);
-    left_s07[1]  <= window_add(widen(earlier_s06[1]), widen(previous_s06[0]), widen(previous_s06[1]));
-    right_s07[1] <= window_add(widen(column_s06[0]), widen(column_s06[1]), '0);
-    center_s07   <= center_s06;
+    window_s07[0] <= reduce_four(older_s06[0], widen_pair(column_s06[0]));
+    window_s07[1] <= reduce_six(older_s06[1], widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+    center_s07    <= center_s06;
   end
 
   always_ff @(posedge clk_s08) begin
     for (int lane = 0; lane < 2; lane++) begin
-      window_s08[lane] <= window_add(left_s07[lane], right_s07[lane], '0);
+      window_s08[lane] <= window_add(window_s07[lane][0], window_s07[lane][1]);
     end
     center_s08 <= center_s07;
   end

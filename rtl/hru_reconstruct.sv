@@ -44,7 +44,7 @@ module hru_reconstruct (
   logic [34:27] clk_math;
   logic [35:27] clk_hold;
   logic         clk_ctrl;
-  logic [1:0]   mode_out_s34;
+  logic [3:0]   mode_out_s34;
 
   assign valid_prev = {valid_pipe[34:27], valid_s26};
   assign mode_prev = {mode_pipe[33:27], mode_s26};
@@ -59,7 +59,7 @@ module hru_reconstruct (
     end else begin
       valid_pipe <= valid_prev;
       mode_pipe <= mode_prev[32:26];
-      mode_out_s34 <= {2{mode_prev[33]}};
+      mode_out_s34 <= {4{mode_prev[33]}};
     end
   end
 
@@ -275,24 +275,36 @@ module hru_reconstruct (
       blend_c_full_s34[c] = {19'(knee_c_high_s34[c]) * 19'(rebuilt_s34[c]), 5'd0} + 24'(blend_c_s34[c]);
   end
 
-  // Two copies of the s34 mode bit share the 56 output selects, to keep
+  // Four copies of the s34 mode bit share the 56 output selects, to keep
   // each copy within the fanout limit of mode registers.
   always_ff @(posedge clk_hold[35]) begin
     if (mode_out_s34[0]) begin
       out_r_s35 <= blend_c_full_s34[0][21:8];
-      out_g_s35 <= blend_c_full_s34[1][21:8];
     end else begin
       out_r_s35 <= {2'b00, raw_s34[11:0]};
-      out_g_s35 <= {2'b00, raw_s34[23:12]};
     end
   end
 
   always_ff @(posedge clk_hold[35]) begin
     if (mode_out_s34[1]) begin
+      out_g_s35 <= blend_c_full_s34[1][21:8];
+    end else begin
+      out_g_s35 <= {2'b00, raw_s34[23:12]};
+    end
+  end
+
+  always_ff @(posedge clk_hold[35]) begin
+    if (mode_out_s34[2]) begin
       out_b_s35 <= blend_c_full_s34[2][21:8];
-      out_w_s35 <= out_w_s34;
     end else begin
       out_b_s35 <= {2'b00, raw_s34[35:24]};
+    end
+  end
+
+  always_ff @(posedge clk_hold[35]) begin
+    if (mode_out_s34[3]) begin
+      out_w_s35 <= out_w_s34;
+    end else begin
       out_w_s35 <= {2'b00, raw_s34[47:36]};
     end
   end

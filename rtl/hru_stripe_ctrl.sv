@@ -127,8 +127,8 @@ module hru_stripe_ctrl
 
   logic        adv_q;
   logic        adv_d;
-  logic [4:0]  adv_bus_q;
-  logic [3:0]  pixel_bus_q;
+  logic [4*LANES:0]   adv_bus_q;
+  logic [4*LANES-1:0] pixel_bus_q;
   logic        in_ready_q;
   logic        in_ready_d;
   logic        accept;
@@ -455,7 +455,7 @@ module hru_stripe_ctrl
     end
     else begin
       in_ready_q  <= in_ready_d;
-      pixel_bus_q <= {4{in_ready_d}};
+      pixel_bus_q <= {(4*LANES){in_ready_d}};
     end
   end
 
@@ -506,35 +506,39 @@ module hru_stripe_ctrl
     end
   end
 
-  // Each pixel bus has its own copy of adv and of in_ready, to keep every
-  // copy at 32 loads or fewer and in_valid off the 96 data enables. A
-  // bubble loads the bus with its valid bit low.
-  always_ff @(posedge clk_free) begin
-    if (adv_bus_q[0]) begin
-      r_s01 <= pixel_bus_q[0] ? in_r : '0;
+  // Each lane of each pixel bus has its own copy of adv and of in_ready,
+  // to keep every copy at 32 loads or fewer and in_valid off the 96 data
+  // enables. A bubble loads the bus with its valid bit low.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bus
+
+    always_ff @(posedge clk_free) begin
+      if (adv_bus_q[lane]) begin
+        r_s01[12*lane +: 12] <= pixel_bus_q[lane] ? in_r[12*lane +: 12] : '0;
+      end
     end
+
+    always_ff @(posedge clk_free) begin
+      if (adv_bus_q[1*LANES + lane]) begin
+        g_s01[12*lane +: 12] <= pixel_bus_q[1*LANES + lane] ? in_g[12*lane +: 12] : '0;
+      end
+    end
+
+    always_ff @(posedge clk_free) begin
+      if (adv_bus_q[2*LANES + lane]) begin
+        b_s01[12*lane +: 12] <= pixel_bus_q[2*LANES + lane] ? in_b[12*lane +: 12] : '0;
+      end
+    end
+
+    always_ff @(posedge clk_free) begin
+      if (adv_bus_q[3*LANES + lane]) begin
+        w_s01[12*lane +: 12] <= pixel_bus_q[3*LANES + lane] ? in_w[12*lane +: 12] : '0;
+      end
+    end
+
   end
 
   always_ff @(posedge clk_free) begin
-    if (adv_bus_q[1]) begin
-      g_s01 <= pixel_bus_q[1] ? in_g : '0;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (adv_bus_q[2]) begin
-      b_s01 <= pixel_bus_q[2] ? in_b : '0;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (adv_bus_q[3]) begin
-      w_s01 <= pixel_bus_q[3] ? in_w : '0;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (adv_bus_q[4]) begin
+    if (adv_bus_q[4*LANES]) begin
       word_s01       <= word;
       write_slot_s01 <= slot_q;
       row_valid_s01  <= tok_rows;
@@ -680,7 +684,7 @@ module hru_stripe_ctrl
     else begin
       held_q    <= held_d[1:0];
       adv_q     <= adv_d;
-      adv_bus_q <= {5{adv_d}};
+      adv_bus_q <= {(4*LANES+1){adv_d}};
       adv       <= {ADV_COPIES{adv_d}};
     end
   end

@@ -99,4 +99,103 @@ sim:
 	    else echo "FAIL $$arguments"; status=1; fi; \
 	done < $(BUILD)/bench_plusargs.txt; exit $$status
 
-.PHONY: equiv sim
+# ===============================================================
+# Netlist simulations
+# ===============================================================
+
+# The kit's behavioural models are read where they lie. Its RVT files hold
+# every cell that the netlist copies name, the clock gate aside.
+KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+NET_MODELS := $(KIT_MODELS) tests/unit/icg_cell.sv tb/fakeram7_256x256.sv
+NET_SIM    := $(SIM) sim $(NET_MODELS) -nospecify --threads 4
+
+# Both resets from an unknown start, in four states, on the synthesized
+# netlist. RESET_SIM_ARGS passes plusargs, such as a shorter reset.
+RESET_SIM_NETLIST ?= $(BUILD)/synth.v
+RESET_SIM_DIR     ?= $(BUILD)/reset_sim
+RESET_SIM_ARGS    ?=
+
+reset-sim: $(RESET_SIM_NETLIST)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7/verilog"; exit 1; }
+	@rm -rf $(RESET_SIM_DIR)
+	@mkdir -p $(RESET_SIM_DIR)
+	python3 tests/sim_netlist.py $(RESET_SIM_NETLIST) $(RESET_SIM_DIR)/netlist.v
+	$(NET_SIM) $(RESET_SIM_DIR)/netlist.v tests/reset_sim/hru_reset_tb.sv -I tb --top hru_reset_tb $(RESET_SIM_ARGS) \
+	    > $(RESET_SIM_DIR)/sim.log 2>&1 || { tail -20 $(RESET_SIM_DIR)/sim.log; exit 1; }
+	@grep -x 'RESET SIM PASS' $(RESET_SIM_DIR)/sim.log
+
+# The check must fail when the core reset is shorter than its minimum.
+reset-sim-test:
+	@if $(MAKE) --no-print-directory reset-sim RESET_SIM_ARGS=+core_reset_clk=20 RESET_SIM_DIR=$(RESET_SIM_DIR)_test \
+	    > /dev/null 2>&1; then echo "reset-sim passed with a 20-cycle core reset"; exit 1; fi
+	@grep -m1 'unknown' $(RESET_SIM_DIR)_test/sim.log
+
+# Shift through every chain of the placed netlist. The netlist is written
+# from the DEF, and the chains' order and polarity are traced from it.
+# SCAN_SIM_CUT names a chain to cut in a copy, to see the check fail.
+SCAN_SIM_DEF ?= $(PLACED_DEF)
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+SCAN_SIM_CUT ?=
+
+scan-sim: $(SCAN_SIM_DEF)
+	@test -n "$(SCAN_SIM_DEF)" || { echo "the layout gives no placed DEF"; exit 1; }
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7/verilog"; exit 1; }
+	@rm -rf $(SCAN_SIM_DIR)
+	@mkdir -p $(SCAN_SIM_DIR)
+	SCAN_SIM_DEF=$(SCAN_SIM_DEF) SCAN_SIM_NETLIST=$(SCAN_SIM_DIR)/scan.v \
+	    $(PNR) -exit tests/scan_sim/write_netlist.tcl > $(SCAN_SIM_DIR)/write.log 2>&1 \
+	    || { tail -20 $(SCAN_SIM_DIR)/write.log; exit 1; }
+	python3 tests/sim_netlist.py $(SCAN_SIM_DIR)/scan.v $(SCAN_SIM_DIR)/netlist.v
+	python3 tests/scan_sim/trace_chains.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/chains.svh \
+	    $(if $(SCAN_SIM_CUT),--cut $(SCAN_SIM_CUT) --cut-netlist $(SCAN_SIM_DIR)/cut.v) > $(SCAN_SIM_DIR)/chains.txt \
+	    || { cat $(SCAN_SIM_DIR)/chains.txt; exit 1; }
+	$(NET_SIM) $(SCAN_SIM_DIR)/$(if $(SCAN_SIM_CUT),cut,netlist).v tests/scan_sim/hru_scan_tb.sv -I $(SCAN_SIM_DIR) --top hru_scan_tb \
+	    > $(SCAN_SIM_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_SIM_DIR)/sim.log; exit 1; }
+	@grep '^SCAN SIM PASS' $(SCAN_SIM_DIR)/sim.log
+
+# The check must fail on a copy with chain 7 cut in its middle.
+scan-sim-test:
+	@if $(MAKE) --no-print-directory scan-sim SCAN_SIM_CUT=7 SCAN_SIM_DIR=$(SCAN_SIM_DIR)_test \
+	    > /dev/null 2>&1; then echo "scan-sim passed with chain 7 cut"; exit 1; fi
+	@grep -m1 '^chain 7:' $(SCAN_SIM_DIR)_test/sim.log
+
+.PHONY: equiv sim reset-sim reset-sim-test scan-sim scan-sim-test
+
+# ===============================================================
+# Workload activity on a layout netlist, for the idle power check
+# ===============================================================
+
+POWER_DIR   ?= $(BUILD)/power
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+POWER_SIM    = $(SIM) sim $(POWER_DIR)/netlist_sim.v $(CELL_MODELS) tb/fakeram7_256x256.sv tests/unit/icg_cell.sv \
+               $(BENCH_FILES) $(addprefix -I ,$(BENCH_INC)) --top $(BENCH_TOP) --seed 1 -nospecify --threads 4 +test=workload
+
+# The kit models its RVT cells only, and LVT and SLVT twins share their
+# function, so the copy names the RVT cell. The clock gate keeps its LVT
+# name, which the project's own model gives.
+$(POWER_DIR)/netlist_sim.v: $(POWER_DIR)/netlist.v
+	sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g; s/\bICGx2_ASAP7_75t_R\b/ICGx2_ASAP7_75t_L/g' $< > $@
+
+$(POWER_DIR)/workload.log: $(POWER_DIR)/netlist_sim.v $(BENCH_FILES) tests/cases/workload.in.hex
+	@rm -f $@
+	$(POWER_SIM) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	@grep -q '^BENCH PASS' $@.run || { tail -20 $@.run; echo "the workload run on the netlist did not pass"; exit 1; }
+	@mv $@.run $@
+	@grep '^FIGURE' $@
+
+# Each window is a run of its own that writes activity from the window's
+# start and is stopped by the time-out at its end. Only a stop at exactly
+# that time passes.
+$(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif: $(POWER_DIR)/%.saif: $(POWER_DIR)/workload.log
+	@rm -f $@ $@.status
+	@start=$$(awk '$$2 == "$*_start_ns" { printf "%d", $$3 * 1000 + 0.5 }' $<); \
+	 end=$$(awk '$$2 == "$*_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $<); \
+	 test -n "$$start" -a -n "$$end" || { echo "$< gives no $* window"; exit 1; }; \
+	 echo "$* window $$start to $$end ps"; \
+	 $(POWER_SIM) --activity $@.run --activity-scope $(BENCH_TOP).dut --activity-from $$start -timeout $$end \
+	     --status $@.status --status-ended > $(POWER_DIR)/$*.log 2>&1; \
+	 grep -qx "timeout $$end" $@.status || { tail -20 $(POWER_DIR)/$*.log; cat $@.status; echo "the $* run did not stop at $$end ps"; exit 1; }
+	@mv $@.run $@

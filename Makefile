@@ -47,13 +47,24 @@ sim: $(BUILD)/bench_plusargs.txt
 # Checks
 # ===============================================================
 
+SIGNOFF_JOBS ?= 4
+
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/hru.bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/hru.mutants
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,coverage -j $(SIGNOFF_JOBS) --out build/signoff/hru.coverage
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
-CI_STEPS := bench synth equiv flow early floorplan-check
+OWN_CHECKS := floorplan-check reset-sim scan-sim
+-include scripts/checks.mk
+
+CI_STEPS := mutants synth equiv flow early floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 ci check:
@@ -77,4 +88,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth sim bench early ci check signoff clean flow floorplan-check FORCE
+.PHONY: all synth sim bench mutants coverage early ci check signoff clean flow floorplan-check FORCE

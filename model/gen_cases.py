@@ -425,6 +425,43 @@ def case_degenerate():
         rows = [[tuple(rng.choice(edges) for _ in range(4)) for _ in range(12)] for _ in range(height)]
         case.frame(cfg, rows)
 
+    # blue alone past the knee, in both lanes
+    cfg = recovery_config(width=12)
+    rows = [[(rng.randrange(900, 1300), rng.randrange(800, 1200), rng.randrange(700, 1000),
+              rng.randrange(1200, 1600)) for _ in range(12)] for _ in range(5)]
+    for y, x in ((1, 3), (2, 4), (2, 7), (3, 9), (2, 10)):
+        rows[y][x] = (1500, 1400, 3900, 1800)
+    pairs = case.frame(cfg, rows)
+    assert pairs[(2 * 12 + 7) // 2][4][2] != 3900 and pairs[(2 * 12 + 4) // 2][3][2] != 3900
+
+    # White sums with their leading one at every position, in both lanes.
+    # Clean pixels are sparse, so that a window can sum a single small
+    # white, and a red past the knee selects recovery everywhere.
+    def sparse(clean):
+        rows = [[(3500, 4095, 800, rng.randrange(100, 4000)) for _ in range(12)] for _ in range(5)]
+        for (y, x), white in clean.items():
+            rows[y][x] = (3200 + 50 * x, 1000 + 20 * y, 700, white)
+        return rows
+
+    frames = []
+    for first in range(0, 12, 3):
+        frames.append(sparse({(2, 5 * k): 1 << (first + k) for k in range(3)}))
+    frames.append(sparse({(2, 0): 3900, (2, 1): 3900, (1, 5): 3900, (2, 5): 3900, (3, 5): 3900,
+                          (2, 6): 3900, (1, 10): 2000, (2, 10): 2000, (3, 10): 2000}))
+    frames.append([[(3500, 1500 + 10 * x, 900 + 5 * y, 3900 + 11 * x + 7 * y) for x in range(12)]
+                   for y in range(5)])
+    leading = [set(), set()]
+    for rows in frames:
+        case.frame(cfg, rows)
+        for y in range(5):
+            for x in range(12):
+                sums, fit = center_fit(cfg, rows, y, x)
+                if sums["sw"] > 0:
+                    leading[x % 2].add(sums["sw"].bit_length() - 1)
+    for lane in range(2):
+        missing = set(range(17)) - leading[lane]
+        assert not missing, "lane %d: no white sum leads at bits %s" % (lane, sorted(missing))
+
     # pass mode with recovery off, every value raw
     cfg = model.make_config(width=12)
     rows = uniform_rows(rng, 12, 4)

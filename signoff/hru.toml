@@ -72,6 +72,15 @@ load_ff   = 4.0
 name = "fakeram7_256x256"
 
 # ===============================================================
+# Coverage
+# ===============================================================
+
+[[coverage.exclude]]
+module = "hru_stripe_ctrl"
+text   = ["default: begin"]
+reason = "the mode register holds only the six coded states from reset on, so the default of its full case is never taken"
+
+# ===============================================================
 # Crossings
 # ===============================================================
 

@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------
+# checks.mk    Project checks of targets outside the sign-off command
+# ---------------------------------------------------------------
+
+CHECK_THREADS ?= 4
+CHECK_DIR     := $(BUILD)/checks
+
+# The routed database wins once it exists.
+CHECK_DB      ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/3_place.odb)
+CHECK_SPEF    ?=
+CLOCK_MODES   ?= func shift
+CLOCK_CORNERS ?= SS TT FF
+
+export CHECK_THREADS CHECK_SPEF
+
+OWN_CHECKS += stage-slack fanout vt-share idle-power clock-report
+
+# Runs one check script in the layout tool. The log keeps everything, and
+# the console gets the tables, figures and verdict. A run that ends without
+# its PASS line fails, whatever its exit code.
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@status=0; $(2) $(PNR) -exit $(1) > $(CHECK_DIR)/$(3).log 2>&1 || status=$$?; \
+	grep -vE '^(read |\[INFO|\[WARNING|generated-by|wrote )' $(CHECK_DIR)/$(3).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS ' $(CHECK_DIR)/$(3).log; then \
+	    grep -q '^FAIL ' $(CHECK_DIR)/$(3).log || echo "FAIL $(3): the run ended without a verdict (exit $$status), see $(CHECK_DIR)/$(3).log"; \
+	    exit 1; \
+	fi
+endef
+
+# ===============================================================
+# Stage balance, fanout and Vt share
+# ===============================================================
+
+stage-slack:
+	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) STAGE_TABLE=$(BUILD)/stage_slack.txt,stage-slack)
+
+fanout:
+	$(call run_check,scripts/fanout.tcl,CHECK_DB=$(CHECK_DB),fanout)
+
+VT_DEF ?= $(if $(wildcard $(BUILD)/final.def),$(BUILD)/final.def,$(BUILD)/placed.def)
+
+vt-share:
+	python3 scripts/vt_share.py --def $(VT_DEF)
+
+# ===============================================================
+# Idle power
+# ===============================================================
+
+# The database is copied first, so the netlist, its simulation and the
+# power all come from one layout even if the flow runs again meanwhile.
+# The copy is renewed only when the database differs, and the layout is
+# never rebuilt from here.
+$(POWER_DIR)/layout.odb: FORCE
+	@test -f $(CHECK_DB) || { echo "FAIL idle-power: $(CHECK_DB) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(CHECK_DB) $@ || cp $(CHECK_DB) $@
+
+$(POWER_DIR)/netlist.v: $(POWER_DIR)/layout.odb scripts/write_netlist.tcl
+	CHECK_DB=$< NETLIST=$@ $(PNR) -exit scripts/write_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
+
+$(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%.saif $(POWER_DIR)/netlist.v scripts/saif_pins.py
+	python3 scripts/saif_pins.py --netlist $(POWER_DIR)/netlist.v --saif $< --scope $(BENCH_TOP)/dut --output $@
+
+POWER_ENV := CHECK_DB=$(POWER_DIR)/layout.odb CHECK_CORNERS=TT FULL_SAIF=$(POWER_DIR)/full_pins.saif \
+             IDLE_SAIF=$(POWER_DIR)/idle_pins.saif WORKLOAD_LOG=$(POWER_DIR)/workload.log
+
+idle-power: $(POWER_DIR)/full_pins.saif $(POWER_DIR)/idle_pins.saif
+	$(call run_check,scripts/idle_power.tcl,$(POWER_ENV),idle-power)
+
+# ===============================================================
+# Clock tree
+# ===============================================================
+
+CLOCK_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-report-$(mode)-$(corner)))
+
+clock_env = CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/hru_$(1).sdc CHECK_MODE=$(1) CHECK_CORNERS=$(2)
+
+clock-report-%:
+	$(call run_check,scripts/clock_report.tcl,$(call clock_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))),clock-report-$*)
+
+# Every mode and corner runs, and the target fails if one of them does.
+clock-report:
+	@failed=0; for run in $(CLOCK_RUNS); do \
+	    $(MAKE) --no-print-directory $$run || failed=$$((failed + 1)); \
+	done; \
+	echo "clock-report: $$failed of $(words $(CLOCK_RUNS)) corner and mode runs failed"; \
+	test $$failed -eq 0
+
+# ===============================================================
+# Tests of the checks
+# ===============================================================
+
+# Each case must make its check fail in the way that its header names.
+checks-test:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	for case in $(filter-out tests/checks/common.sh,$(wildcard tests/checks/*.sh)); do \
+	    if PNR=$(PNR) CHECK_DB=$(CHECK_DB) POWER_DIR=$(POWER_DIR) bash $$case > $(CHECK_DIR)/$$(basename $$case .sh).test.log 2>&1; then \
+	        echo "PASS $$case"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$case, see $(CHECK_DIR)/$$(basename $$case .sh).test.log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: stage-slack fanout vt-share idle-power clock-report checks-test

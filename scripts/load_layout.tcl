@@ -1,0 +1,153 @@
+# ---------------------------------------------------------------
+# load_layout.tcl    Layout, libraries and constraints for the checks
+# ---------------------------------------------------------------
+
+source flow/settings.tcl
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+
+proc check_fail {name text} {
+  puts "FAIL $name: $text"
+  exit 1
+}
+
+foreach variable {CHECK_NAME CHECK_DB} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "FAIL check: $variable is not set"
+    exit 1
+  }
+}
+set check_name $::env(CHECK_NAME)
+set check_db   $::env(CHECK_DB)
+set check_sdc  [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(FLOW_SDC)}]
+set corners    [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "SS"}]
+
+foreach file [list $check_db $check_sdc] {
+  if {![file exists $file]} {
+    check_fail $check_name "$file is missing"
+  }
+}
+
+# ===============================================================
+# Libraries by corner
+# ===============================================================
+
+# One file for each group and Vt. The kit carries two RVT SIMPLE files at
+# FF, so the older one, which matches the other corners, is taken.
+proc corner_libraries {corner} {
+  global platform_dir sram_lib
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+      if {![llength $found]} {
+        check_fail $::check_name "no $group $vt library at $corner"
+      }
+      lappend files [lindex $found 0]
+    }
+  }
+  lappend files $sram_lib
+  return $files
+}
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [corner_libraries $corners] {
+    read_liberty $file
+  }
+}
+
+# ===============================================================
+# Layout
+# ===============================================================
+
+if {[file extension $check_db] eq ".def"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  read_def $check_db
+} else {
+  read_db $check_db
+}
+set block [ord::get_db_block]
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# ===============================================================
+# Clock tree
+# ===============================================================
+
+# A tree is taken to exist once a buffer or inverter drives register
+# clock pins. CLOCK_TREE=0 or 1 overrides the finding.
+set tree_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set driver ""
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked && $driver ne "" && [regexp {^(BUF|INV|CKINV|HB)} [$driver getName]]} {
+    incr tree_drivers
+  }
+}
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) ne ""} {
+  set ::clock_tree_built $::env(CLOCK_TREE)
+  puts "NOTE clock tree taken as [expr {$::clock_tree_built ? {built} : {absent}}] by CLOCK_TREE"
+} else {
+  set ::clock_tree_built [expr {$tree_drivers > 0}]
+}
+
+# ===============================================================
+# Constraints and parasitics
+# ===============================================================
+
+read_sdc $check_sdc
+source $platform_dir/setRC.tcl
+
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set parasitics "SPEF $::env(CHECK_SPEF)"
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(CHECK_SPEF)
+    }
+  } else {
+    read_spef $::env(CHECK_SPEF)
+  }
+} elseif {$routed} {
+  set parasitics "extracted from the routed wires"
+  set spef_file [file rootname $check_db].check.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef_file
+    }
+  } else {
+    read_spef $spef_file
+  }
+} else {
+  set parasitics "estimated from placement"
+  estimate_parasitics -placement
+}
+
+puts "NOTE layout $check_db, constraints $check_sdc, corners $corners"
+puts "NOTE parasitics $parasitics, clock tree [expr {$::clock_tree_built ? {built} : {absent}}] ($tree_drivers leaf nets driven by buffers)"

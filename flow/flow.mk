@@ -1,14 +1,18 @@
 # ---------------------------------------------------------------
-# flow.mk    Layout stages of hru, from netlist to placement
+# flow.mk    Layout stages of hru, from netlist to GDS
 # ---------------------------------------------------------------
 
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 FLOW_SDC    ?= constraints/hru_func.sdc
 PICTURE     ?= openroad
 
-export NUM_THREADS FLOW_SDC
+BUILD_DIR   := $(BUILD)
+
+export NUM_THREADS FLOW_SDC BUILD_DIR
 
 PLACED_DEF  := $(BUILD)/placed.def
+FINAL_DEF   := $(BUILD)/final.def
+FINAL_GDS   := $(BUILD)/final.gds
 
 # ===============================================================
 # Input stamps
@@ -34,6 +38,10 @@ PDN_INPUTS       := $(BUILD)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(BUILD)/2_pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl \
                     $(FLOW_SDC) /opt/signoff/sdc.tcl
 
+CTS_INPUTS       := $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+ROUTE_INPUTS     := $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
+
 $(BUILD)/1_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
@@ -42,6 +50,12 @@ $(BUILD)/2_pdn.inputs: $(PDN_INPUTS) FORCE
 
 $(BUILD)/3_place.inputs: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(BUILD)/4_cts.inputs: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD)/5_route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
 
 # ===============================================================
 # Stages
@@ -57,16 +71,45 @@ $(BUILD)/3_place.odb $(PLACED_DEF) &: $(BUILD)/3_place.inputs
 	$(call stage,flow/place.tcl,$(BUILD)/3_place.odb $(PLACED_DEF),$(BUILD)/3_place.log)
 	@grep -E '^(wns|tns) ' $(BUILD)/3_place.log
 
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
+	$(call stage,flow/cts.tcl,$@,$(BUILD)/4_cts.log)
+	@grep -E "^(worst slack|tns) " $(BUILD)/4_cts.log
+
+# The route stage ends the layout: fill, supply pins, final database,
+# DEF and netlist.
+$(BUILD)/5_route.odb $(BUILD)/final.odb $(FINAL_DEF) $(BUILD)/final.v &: $(BUILD)/5_route.inputs
+	$(call stage,flow/route.tcl,$(BUILD)/5_route.odb $(BUILD)/final.odb $(FINAL_DEF) $(BUILD)/final.v,$(BUILD)/5_route.log)
+	@grep -E '^(route:|worst slack|tns) ' $(BUILD)/5_route.log
+
+# KLayout merges the kit's cell layouts with the routed DEF.
+$(FINAL_GDS): $(GDS_INPUTS)
+	@rm -f $@
+	GDS_DEF=$(FINAL_DEF) GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py > $(BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }
+
+$(BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl flow/settings.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+
+# Congestion of the last global route drawn over the placed design
+$(BUILD)/congestion.png: $(FINAL_DEF) scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --def $(PLACED_DEF) --report $(BUILD)/congestion.rpt --png $@
+
 # OpenROAD draws the picture, from the DEF.
 $(BUILD)/placed.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture was written"; exit 1; }
 
 floorplan: $(BUILD)/1_floorplan.odb
 pdn:       $(BUILD)/2_pdn.odb
 place:     $(BUILD)/3_place.odb $(BUILD)/placed.png
-flow:      place
+cts:       $(BUILD)/4_cts.odb
+route:     $(FINAL_DEF)
+gds:       $(FINAL_GDS) $(BUILD)/final.png
+congestion: $(BUILD)/congestion.png
+flow:      gds
 
 # ===============================================================
 # Floorplan and scan check
@@ -80,4 +123,4 @@ floorplan-check: $(PLACED_DEF)
 floorplan-check-test: $(PLACED_DEF)
 	python3 tests/floorplan/bad_pin_side.py
 
-.PHONY: floorplan pdn place flow floorplan-check floorplan-check-test
+.PHONY: floorplan pdn place cts route gds congestion flow floorplan-check floorplan-check-test

@@ -13,9 +13,11 @@ read_def $::env(PICTURE_DEF)
 
 # The image needs a drawn view, which only the GUI's own loop gives.
 proc save_picture {} {
-  gui::set_display_controls "Nets/*" visible false
+  if {![info exists ::env(PICTURE_ROUTING)]} {
+    gui::set_display_controls "Nets/*" visible false
+  }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/M8" visible false
-  save_image -resolution 0.25 $::env(PICTURE_PNG)
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 gui::show save_picture false

@@ -7,9 +7,9 @@
 # ===============================================================
 
 set design            hru
-set build_dir         build/hru
+set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/hru"}]
 set platform_dir      $::env(FLOW_HOME)/platforms/asap7
-set thread_count      [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 6}]
+set thread_count      [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
 set tech_lef          $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs         [list \
@@ -20,15 +20,18 @@ set sram_master       fakeram7_256x256
 set sram_lef          $platform_dir/lef/$sram_master.lef
 set sram_lib          $platform_dir/lib/NLDM/$sram_master.lib
 
-# slow corner, LVT first so that it gives flops and clock buffers
-set slow_libs         {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+# slow and fast corners, LVT first so that it gives flops and clock
+# buffers; the SRAM has one typical view, which both corners take
+foreach {corner tag} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend ${corner}_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2\[12\]????.lib*]
+    }
+    lappend ${corner}_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_2\[12\]????.lib*]
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  lappend ${corner}_libs $sram_lib
 }
-lappend slow_libs $sram_lib
 
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
@@ -81,11 +84,13 @@ set power_net         VDD
 set ground_net        VSS
 set rail_layer        M1
 set rail_width        0.018
-set strap_width       {M9 1.6}
-set strap_pitch       {M9 21.6}
+set strap_width       {M8 0.1  M9 1.6}
+set strap_pitch       {M8 21.6 M9 21.6}
 set strap_spacing     {M9 9.2}
-set strap_offset      {M9 5.4}
-set supply_keepout    5.0
+set strap_offset      {M8 5.4  M9 5.4}
+set strap_fingers     6
+set rail_end_reach    16.2
+set supply_keepout    6.0
 set cut_pitch         0.114
 
 # ===============================================================
@@ -98,3 +103,25 @@ set place_density     0.70
 set slew_margin       10
 set cap_margin        10
 set setup_margin      0
+
+# ===============================================================
+# Clock tree
+# ===============================================================
+
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_cluster_size 24
+set sram_leaf_reach   20.0
+set hold_margin       5
+
+# ===============================================================
+# Routing and fill
+# ===============================================================
+
+set route_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set route_bottom      M2
+set route_top         M7
+set route_slack_floor 20
+set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

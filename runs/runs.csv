@@ -2,3 +2,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 synth_01a,2026-12-25,1b3e924,synthesis,-363,-203571,,,,41417.7,96015,"uncommitted RTL; port budgets moved by the estimated clock tree; estimate 31 ps short"
 synth_01b,2026-12-25,1b3e924,synthesis,-304,-152267,,,,41395.5,95836,"uncommitted RTL; clocks ideal in synthesis; estimate met with 1 ps"
 synth_01,2026-12-25,9346ccd,synthesis,-200,-201976,,,,39788.8,82545,"estimate 90 ps short at 709 ps (s17 Newton product, s09, s21, s06); report slack at ideal clocks without fan-out buffering"
+pdn_01,2026-12-25,c6a0881,power grid,,,,,,,,"M8 as six 0.1 um fingers between rails per group; M9 straps with extra channel straps; check_power_grid passes on VDD and VSS; uncommitted flow"
+cts_01,2026-12-25,c6a0881,clock tree,8.5,0,5.6,,,43848,,"clk tree 320-344 ps, SRAM pins 489-497 ps; 3020 hold buffers; placement parasitics; uncommitted flow"
+route_01,2026-12-25,c6a0881,detailed route,15.1,0,6.8,0,0,44290,104162,"global route parasitics; 2295 gcell edges over adjusted capacity, all with free tracks; uncommitted flow"
+route_01_signoff,2026-12-25,c6a0881,signoff slack electrical clocks,21.2,,1.6,,,44290,104162,"PASS slack 36/36, electrical 13/13, clocks 16/16; latency 301 ps, skew 28.4 ps, port skew 8.6 ps, clock slew 28.7 ps; SRAM paths estimates"

@@ -126,23 +126,16 @@ through the block's M9 straps. The SoC grid feeds each M9 strap from above
 through V9 at fixed points, and the block's static drop is analyzed with
 exactly these points and no others.
 
-The M9 straps and the feed points on them are listed below, in um from the
-lower left corner of the core. The die coordinates are 1.08 um larger in x
-and in y.
+The feed points follow one rule. Every vertical M9 strap of a net has a
+feed point every 50 um along it, at 25, 75, 125, 175, 225 and 275 um above
+the core's lower edge. The straps alternate between VDD and VSS at a pitch
+of 10.8 um, with extra straps over the SRAM channels, so each net is fed
+about every 21.6 um across the block and every 50 um along it.
 
-=====  =========================================  ===========================  ======
-Net    Strap centerline x                         Feed point y                 Points
-=====  =========================================  ===========================  ======
-VDD    5.4 + 21.6k for k = 0 to 9 (5.4 to         25, 75, 125, 175, 225, 275   66
-       199.8), and W - 5.4 (215.838)
-VSS    16.2 + 21.6k for k = 0 to 9 (16.2 to       25, 75, 125, 175, 225, 275   60
-       210.6)
-=====  =========================================  ===========================  ======
-
-Every net is thus fed every 50 um along every strap. The sign-off power
-configuration lists these 126 points as the sources of the two nets. If the
-final core differs from the starting estimate, the points are those of the
-same rule inside the final core, and the configuration lists them.
+The points of the routed layout are generated from its DEF into the sign-off
+configuration's feed-point file, and sign-off checks that the committed list
+equals the one rebuilt from the layout. The top must provide a via to M9 at
+every one of these points.
 
 The drop limit of 2.5% of the supply on each rail is the block's own share.
 The drop of the SoC grid up to these points comes on top of it and must be

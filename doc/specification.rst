@@ -841,12 +841,19 @@ The grid is listed below (core coordinates).
 Layer    Direction    Width    Pitch     Position
 =======  ===========  =======  ========  ==========================================
 M1, M2   horizontal   18 nm    0.54 um   followpins on every row boundary
-M8       horizontal   1.6 um   21.6 um   VDD at y = 5.4 + 21.6k, VSS at
-                                         y = 16.2 + 21.6k
+M8       horizontal   6 x 0.1  21.6 um   VDD group at y = 5.4 + 21.6k, VSS
+                      um                 group at y = 16.2 + 21.6k
 M9       vertical     1.6 um   21.6 um   VDD at x = 5.4 + 21.6k, VSS at
                                          x = 16.2 + 21.6k, one more VDD strap
                                          at x = W - 5.4
 =======  ===========  =======  ========  ==========================================
+
+Each M8 strap is a group of six 0.1 um fingers, 0.27 um apart, that lie in
+the gaps between rails and touch none. A solid 1.6 um strap on M8 lies over
+rails of both nets, since M8 runs parallel to them, and would cut the other
+net's via stacks. The fingers let every rail rise to M9 between them, and
+they join M9 at every crossing of their net. Channels whose middle has no M9
+strap of a net get one of their own.
 
 A strap is placed only where its whole width lies inside the core. The
 starting outline then has 11 VDD and 10 VSS straps on M9 and 13 of each on
@@ -855,7 +862,7 @@ from their last strap, which doubles their drop there, so one more VDD strap
 is placed 5.4 um from the east edge. Every rail end is then within 16.2 um of
 a strap of its net.
 
-The rails are joined to the M9 straps of their net by via stacks from M2 to
+The rails are joined to the M9 straps of their net by via stacks from M1 to
 M9 at every crossing. M8 and M9 are joined at every crossing of the same net.
 Each SRAM has 110 VDD and 110 VSS straps on M4 (0.096 um wide, 0.768 um
 pitch), which run across the whole macro. They are joined to every M9 strap
@@ -883,7 +890,7 @@ macro clocked in every cycle.
 
 The feed points are those of the SoC grid on the M9 straps, given in the
 Leopon-HRU Integration Notes, section 5. VDD and VSS are fed every 50 um along
-every M9 strap. A hand estimate of the drop for this grid, with uniform load
+every M9 strap, and sign-off analyzes the drop with exactly these points. A hand estimate of the drop for this grid, with uniform load
 and without the help of the M8 mesh, is listed below per W/mm2 of power
 density.
 

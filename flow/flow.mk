@@ -97,6 +97,11 @@ $(BUILD)/congestion.png: $(FINAL_DEF) scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py --def $(PLACED_DEF) --report $(BUILD)/congestion.rpt --png $@
 
 # OpenROAD draws the picture, from the DEF.
+# Feed points for sign-off's drop analysis follow the routed straps; the
+# committed copy in signoff/ must equal this one.
+$(BUILD)/hru_feeds.toml: $(FINAL_DEF) scripts/feed_points.py
+	python3 scripts/feed_points.py $(FINAL_DEF) $@
+
 $(BUILD)/placed.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
@@ -107,7 +112,7 @@ pdn:       $(BUILD)/2_pdn.odb
 place:     $(BUILD)/3_place.odb $(BUILD)/placed.png
 cts:       $(BUILD)/4_cts.odb
 route:     $(FINAL_DEF)
-gds:       $(FINAL_GDS) $(BUILD)/final.png
+gds:       $(FINAL_GDS) $(BUILD)/final.png $(BUILD)/hru_feeds.toml
 congestion: $(BUILD)/congestion.png
 flow:      gds
 

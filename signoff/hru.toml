@@ -2,7 +2,7 @@
 # hru.toml    Sign-off configuration of the hru level
 # ---------------------------------------------------------------
 
-include = "signoff/hru.limits.toml"
+include = ["signoff/hru.limits.toml", "signoff/hru_feeds.toml"]
 design  = "design.json"
 
 [files]
@@ -137,28 +137,12 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
-sources.VDD = [
-  ["M9", 6.480, 26.08], ["M9", 6.480, 76.08], ["M9", 6.480, 126.08], ["M9", 6.480, 176.08], ["M9", 6.480, 226.08], ["M9", 6.480, 276.08],
-  ["M9", 28.080, 26.08], ["M9", 28.080, 76.08], ["M9", 28.080, 126.08], ["M9", 28.080, 176.08], ["M9", 28.080, 226.08], ["M9", 28.080, 276.08],
-  ["M9", 49.680, 26.08], ["M9", 49.680, 76.08], ["M9", 49.680, 126.08], ["M9", 49.680, 176.08], ["M9", 49.680, 226.08], ["M9", 49.680, 276.08],
-  ["M9", 71.280, 26.08], ["M9", 71.280, 76.08], ["M9", 71.280, 126.08], ["M9", 71.280, 176.08], ["M9", 71.280, 226.08], ["M9", 71.280, 276.08],
-  ["M9", 92.880, 26.08], ["M9", 92.880, 76.08], ["M9", 92.880, 126.08], ["M9", 92.880, 176.08], ["M9", 92.880, 226.08], ["M9", 92.880, 276.08],
-  ["M9", 114.480, 26.08], ["M9", 114.480, 76.08], ["M9", 114.480, 126.08], ["M9", 114.480, 176.08], ["M9", 114.480, 226.08], ["M9", 114.480, 276.08],
-  ["M9", 136.080, 26.08], ["M9", 136.080, 76.08], ["M9", 136.080, 126.08], ["M9", 136.080, 176.08], ["M9", 136.080, 226.08], ["M9", 136.080, 276.08],
-  ["M9", 157.680, 26.08], ["M9", 157.680, 76.08], ["M9", 157.680, 126.08], ["M9", 157.680, 176.08], ["M9", 157.680, 226.08], ["M9", 157.680, 276.08],
-  ["M9", 179.280, 26.08], ["M9", 179.280, 76.08], ["M9", 179.280, 126.08], ["M9", 179.280, 176.08], ["M9", 179.280, 226.08], ["M9", 179.280, 276.08],
-  ["M9", 200.880, 26.08], ["M9", 200.880, 76.08], ["M9", 200.880, 126.08], ["M9", 200.880, 176.08], ["M9", 200.880, 226.08], ["M9", 200.880, 276.08],
-  ["M9", 216.918, 26.08], ["M9", 216.918, 76.08], ["M9", 216.918, 126.08], ["M9", 216.918, 176.08], ["M9", 216.918, 226.08], ["M9", 216.918, 276.08],
-]
-sources.VSS = [
-  ["M9", 17.280, 26.08], ["M9", 17.280, 76.08], ["M9", 17.280, 126.08], ["M9", 17.280, 176.08], ["M9", 17.280, 226.08], ["M9", 17.280, 276.08],
-  ["M9", 38.880, 26.08], ["M9", 38.880, 76.08], ["M9", 38.880, 126.08], ["M9", 38.880, 176.08], ["M9", 38.880, 226.08], ["M9", 38.880, 276.08],
-  ["M9", 60.480, 26.08], ["M9", 60.480, 76.08], ["M9", 60.480, 126.08], ["M9", 60.480, 176.08], ["M9", 60.480, 226.08], ["M9", 60.480, 276.08],
-  ["M9", 82.080, 26.08], ["M9", 82.080, 76.08], ["M9", 82.080, 126.08], ["M9", 82.080, 176.08], ["M9", 82.080, 226.08], ["M9", 82.080, 276.08],
-  ["M9", 103.680, 26.08], ["M9", 103.680, 76.08], ["M9", 103.680, 126.08], ["M9", 103.680, 176.08], ["M9", 103.680, 226.08], ["M9", 103.680, 276.08],
-  ["M9", 125.280, 26.08], ["M9", 125.280, 76.08], ["M9", 125.280, 126.08], ["M9", 125.280, 176.08], ["M9", 125.280, 226.08], ["M9", 125.280, 276.08],
-  ["M9", 146.880, 26.08], ["M9", 146.880, 76.08], ["M9", 146.880, 126.08], ["M9", 146.880, 176.08], ["M9", 146.880, 226.08], ["M9", 146.880, 276.08],
-  ["M9", 168.480, 26.08], ["M9", 168.480, 76.08], ["M9", 168.480, 126.08], ["M9", 168.480, 176.08], ["M9", 168.480, 226.08], ["M9", 168.480, 276.08],
-  ["M9", 190.080, 26.08], ["M9", 190.080, 76.08], ["M9", 190.080, 126.08], ["M9", 190.080, 176.08], ["M9", 190.080, 226.08], ["M9", 190.080, 276.08],
-  ["M9", 211.680, 26.08], ["M9", 211.680, 76.08], ["M9", 211.680, 126.08], ["M9", 211.680, 176.08], ["M9", 211.680, 226.08], ["M9", 211.680, 276.08],
-]
+
+# ===============================================================
+# Committed views that follow the layout
+# ===============================================================
+
+# feed points of the drop analysis, from the routed straps
+[[rebuilt]]
+committed = "signoff/hru_feeds.toml"
+built     = "build/hru/hru_feeds.toml"

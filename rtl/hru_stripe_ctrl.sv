@@ -127,7 +127,7 @@ module hru_stripe_ctrl
 
   logic        adv_q;
   logic        adv_d;
-  logic [4*LANES:0]   adv_bus_q;
+  logic [4*LANES+1:0] adv_bus_q;
   logic [4*LANES-1:0] pixel_bus_q;
   logic        in_ready_q;
   logic        in_ready_d;
@@ -539,7 +539,12 @@ module hru_stripe_ctrl
 
   always_ff @(posedge clk_free) begin
     if (adv_bus_q[4*LANES]) begin
-      word_s01       <= word;
+      word_s01 <= word;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (adv_bus_q[4*LANES+1]) begin
       write_slot_s01 <= slot_q;
       row_valid_s01  <= tok_rows;
     end
@@ -684,7 +689,7 @@ module hru_stripe_ctrl
     else begin
       held_q    <= held_d[1:0];
       adv_q     <= adv_d;
-      adv_bus_q <= {(4*LANES+1){adv_d}};
+      adv_bus_q <= {(4*LANES+2){adv_d}};
       adv       <= {ADV_COPIES{adv_d}};
     end
   end

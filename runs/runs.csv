@@ -6,3 +6,4 @@ pdn_01,2026-12-25,c6a0881,power grid,,,,,,,,"M8 as six 0.1 um fingers between ra
 cts_01,2026-12-25,c6a0881,clock tree,8.5,0,5.6,,,43848,,"clk tree 320-344 ps, SRAM pins 489-497 ps; 3020 hold buffers; placement parasitics; uncommitted flow"
 route_01,2026-12-25,c6a0881,detailed route,15.1,0,6.8,0,0,44290,104162,"global route parasitics; 2295 gcell edges over adjusted capacity, all with free tracks; uncommitted flow"
 route_01_signoff,2026-12-25,c6a0881,signoff slack electrical clocks,21.2,,1.6,,,44290,104162,"PASS slack 36/36, electrical 13/13, clocks 16/16; latency 301 ps, skew 28.4 ps, port skew 8.6 ps, clock slew 28.7 ps; SRAM paths estimates"
+signoff_01,2026-12-25,0a94388,sign-off,20.2,0,-1.9,0,2985,66677,104801,"first whole sign-off: FAIL on mutants, structure, ir (16.6%), drc, hold at FF, slew, record"

@@ -65,6 +65,16 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ===============================================================
+# Structure
+# ===============================================================
+
+# no register has fields in the top two bits of a write
+[[allow]]
+what   = "unread_input"
+names  = ["apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register has a field in bits 31:30, and bits outside the fields are ignored on write (Leopon-HRU Interface Specification, section 3)"
+
+# ===============================================================
 # Macros
 # ===============================================================
 

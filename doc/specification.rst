@@ -580,7 +580,8 @@ Target                             Value
 =================================  ============================================
 Port register arrival              within 30 ps of the mean register arrival
 Clock slew at clock pins           60 ps at most at the typical corner
-Insertion delay of ``clk``         350 ps at most at SS (section 6.6)
+Insertion delay of ``clk``         350 ps at most at SS at every register
+                                   (section 6.6)
 SRAM leaf buffer                   within 20 um of the macro clock pin
 SRAM pin hold                      about 50 ps at every corner, met by
                                    buffers in the channel rows

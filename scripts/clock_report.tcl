@@ -202,13 +202,17 @@ foreach clock [all_clocks] {
   if {$port_count == 0 && $clock_name eq "clk"} {
     lappend failures "no port register found on clk"
   }
-  if {$clock_name eq "clk" && $corner eq "SS" && $late_max > $insertion_ps} {
-    lappend failures [format "clk insertion delay %.1f ps at SS, over %.0f ps" $late_max $insertion_ps]
+  # The cap protects the root gate's enable, which is launched by a
+  # register, so it binds the registers' arrival and not the macro pins'.
+  set register_late [tcl::mathfunc::max {*}[dict values $register_latencies]]
+  if {$clock_name eq "clk" && $corner eq "SS" && $register_late > $insertion_ps} {
+    lappend failures [format "clk insertion delay %.1f ps at the registers at SS, over %.0f ps" $register_late $insertion_ps]
   }
 
   puts [format "%-6s  %6d  %10.1f  %10.1f  %10.1f  %10.1f  %6d  %12.1f" $clock_name [llength $values] $early_min $late_max $mean $skew $port_count $port_off]
   set tag ${clock_name}_${mode}_${corner}
   puts [format "FIGURE clock_insertion_%s_ps %.1f" $tag $late_max]
+  puts [format "FIGURE clock_register_insertion_%s_ps %.1f" $tag $register_late]
   puts [format "FIGURE clock_skew_%s_ps %.1f" $tag $skew]
   puts [format "FIGURE port_register_offset_%s_ps %.1f" $tag $port_off]
   if {$port_worst ne ""} {

@@ -3,12 +3,13 @@
 # ---------------------------------------------------------------
 
 # The mode bit of the window accumulator drives three loads. 120 more
-# gates behind a buffer must make it the check's worst register.
+# gates behind a buffer must make it the check's worst register. The gates
+# have no wires, so the placed database is the start even after routing.
 source tests/checks/common.sh
 
 db=$WORK/added_loads.odb
 cat > $WORK/added_loads.tcl <<TCL
-read_db $CHECK_DB
+read_db $BUILD/3_place.odb
 set block [ord::get_db_block]
 set register [\$block findInst {u_window.mode_s08\\[0\\]\$_DFF_P_}]
 if {\$register eq "NULL"} { puts "no u_window.mode_s08\\[0\\] register"; exit 1 }

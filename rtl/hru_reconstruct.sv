@@ -145,19 +145,19 @@ module hru_reconstruct (
   end
 
   // ---------------------------------------------------------------
-  // s29 and s30 Wout, five and four bits of knee(W)
+  // s29 and s30 Wout, three and six bits of knee(W)
   // ---------------------------------------------------------------
 
   logic [13:0]      rebuilt_w_s29;
   logic [20:0]      blend_w_s29;
-  logic [3:0]       knee_w_high_s29;
+  logic [5:0]       knee_w_high_s29;
   logic [2:0][17:0] k_s29;
   logic             ratio_ok_s29;
 
   always_ff @(posedge clk_math[29]) begin
     rebuilt_w_s29 <= rebuilt_w_s28;
-    blend_w_s29 <= 21'(knee_w_s28[4:0]) * 21'(rebuilt_w_s28) + 21'(keep_w_s28) + 21'd128;
-    knee_w_high_s29 <= knee_w_s28[8:5];
+    blend_w_s29 <= 21'(knee_w_s28[2:0]) * 21'(rebuilt_w_s28) + 21'(keep_w_s28) + 21'd128;
+    knee_w_high_s29 <= knee_w_s28[8:3];
     k_s29 <= k_s28;
     ratio_ok_s29 <= ratio_ok_s28;
   end
@@ -168,7 +168,7 @@ module hru_reconstruct (
 
   logic [23:0]      blend_w_full_s29;
 
-  assign blend_w_full_s29 = {19'(knee_w_high_s29) * 19'(rebuilt_w_s29), 5'd0} + 24'(blend_w_s29);
+  assign blend_w_full_s29 = {21'(knee_w_high_s29) * 21'(rebuilt_w_s29), 3'd0} + 24'(blend_w_s29);
 
   always_ff @(posedge clk_math[30]) begin
     out_w_s30 <= blend_w_full_s29[21:8];
@@ -198,14 +198,23 @@ module hru_reconstruct (
   logic [2:0][25:0] color_s32;
   logic [2:0][5:0]  k_high_s32;
   logic [2:0][8:0]  knee_c_s32;
+  logic [2:0][8:0]  weight_c_s32;
   logic             ratio_ok_s32;
+
+  logic [2:0][8:0]  knee_c_s31;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      knee_c_s31[c] = knee(raw_s31[12*c +: 12], knee_start, knee_shift);
+  end
 
   always_ff @(posedge clk_math[32]) begin
     out_w_s32 <= out_w_s31;
     for (int c = 0; c < 3; c++) begin
       color_s32[c] <= {20'(out_w_s31) * 20'(k_high_s31[c][5:0]), 6'd0} + 26'(color_s31[c]);
       k_high_s32[c] <= k_high_s31[c][11:6];
-      knee_c_s32[c] <= knee(raw_s31[12*c +: 12], knee_start, knee_shift);
+      knee_c_s32[c] <= knee_c_s31[c];
+      weight_c_s32[c] <= 9'd256 - knee_c_s31[c];
     end
     ratio_ok_s32 <= ratio_ok_s31;
   end
@@ -227,20 +236,20 @@ module hru_reconstruct (
     out_w_s33 <= out_w_s32;
     for (int c = 0; c < 3; c++) begin
       color_round_s33[c] <= color_sum_s32[c][31:14];
-      keep_c_s33[c] <= 20'(9'd256 - knee_c_s32[c]) * 20'(raw_s32[12*c +: 12]);
+      keep_c_s33[c] <= 20'(weight_c_s32[c]) * 20'(raw_s32[12*c +: 12]);
     end
     knee_c_s33 <= knee_c_s32;
     ratio_ok_s33 <= ratio_ok_s32;
   end
 
   // ---------------------------------------------------------------
-  // s34 Crec, blend of C with the low five bits of knee(C)
+  // s34 Crec, blend of C with the low four bits of knee(C)
   // ---------------------------------------------------------------
 
   logic [13:0]      out_w_s34;
   logic [2:0][13:0] rebuilt_s34;
   logic [2:0][20:0] blend_c_s34;
-  logic [2:0][3:0]  knee_c_high_s34;
+  logic [2:0][4:0]  knee_c_high_s34;
 
   logic [2:0][13:0] rebuilt_s33;
 
@@ -259,8 +268,8 @@ module hru_reconstruct (
     out_w_s34 <= out_w_s33;
     for (int c = 0; c < 3; c++) begin
       rebuilt_s34[c] <= rebuilt_s33[c];
-      blend_c_s34[c] <= 21'(knee_c_s33[c][4:0]) * 21'(rebuilt_s33[c]) + 21'(keep_c_s33[c]) + 21'd128;
-      knee_c_high_s34[c] <= knee_c_s33[c][8:5];
+      blend_c_s34[c] <= 21'(knee_c_s33[c][3:0]) * 21'(rebuilt_s33[c]) + 21'(keep_c_s33[c]) + 21'd128;
+      knee_c_high_s34[c] <= knee_c_s33[c][8:4];
     end
   end
 
@@ -272,7 +281,7 @@ module hru_reconstruct (
 
   always_comb begin
     for (int c = 0; c < 3; c++)
-      blend_c_full_s34[c] = {19'(knee_c_high_s34[c]) * 19'(rebuilt_s34[c]), 5'd0} + 24'(blend_c_s34[c]);
+      blend_c_full_s34[c] = {20'(knee_c_high_s34[c]) * 20'(rebuilt_s34[c]), 4'd0} + 24'(blend_c_s34[c]);
   end
 
   // Four copies of the s34 mode bit share the 56 output selects, to keep

@@ -327,32 +327,36 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s15 leading zeros of Nw, renormalization of P
+  // s15 leading zeros and shift count of Nw, renormalization of P
   // ---------------------------------------------------------------
 
   logic [46:0]        mag_w_s15;
   logic [5:0]         lz_w_s15;
+  logic [7:0]         shift_w_s15;
   logic               neg_w_s15;
   logic               zero_w_s15;
   logic [16:0]        mant_p_s15;
   logic               top_p_s15;
   logic [16:0]        mant_d_s15;
-  logic [4:0]         lz_d_s15;
   logic               fit_ok_s15;
   logic [15:0]        mant_s_s15;
   logic [4:0]         lz_s_s15;
   logic               ratio_ok_s15;
   logic [2:0][16:0]   sum_c_s15;
 
+  logic [5:0]         lz_w_s14;
+
+  assign lz_w_s14 = lead_zeros(64'(mag_w_s14), 47);
+
   always_ff @(posedge clk_math[15]) begin
     mag_w_s15 <= mag_w_s14;
-    lz_w_s15 <= lead_zeros(64'(mag_w_s14), 47);
+    lz_w_s15 <= lz_w_s14;
+    shift_w_s15 <= 8'(lz_w_s14) - 8'(lz_d_s14) + 8'd18;
     neg_w_s15 <= neg_w_s14;
     zero_w_s15 <= zero_w_s14;
     mant_p_s15 <= prod_p_s14[18] ? prod_p_s14[17:1] : prod_p_s14[16:0];
     top_p_s15 <= prod_p_s14[18];
     mant_d_s15 <= mant_d_s14;
-    lz_d_s15 <= lz_d_s14;
     fit_ok_s15 <= fit_ok_s14;
     mant_s_s15 <= mant_s_s14;
     lz_s_s15 <= lz_s_s14;
@@ -369,7 +373,8 @@ module hru_solver (
   logic [15:0]                mant_s_s16;
   logic [QUOTIENTS-1:0][16:0] mant_n_s16;
   logic [QUOTIENTS-1:0][7:0]  shift_s16;
-  logic [QUOTIENTS-1:0]       neg_s16;
+  logic                       top_p_s16;
+  logic                       neg_s16;
   logic [QUOTIENTS-1:0]       zero_s16;
   logic                       fit_ok_s16;
   logic                       ratio_ok_s16;
@@ -393,12 +398,13 @@ module hru_solver (
     mant_d_s16 <= mant_d_s15;
     mant_s_s16 <= mant_s_s15;
     mant_n_s16[0] <= norm_w_s15[45:29];
-    shift_s16[0] <= 8'(lz_w_s15) - 8'(lz_d_s15) + 8'd18 + 8'(top_p_s15);
+    shift_s16[0] <= shift_w_s15;
+    top_p_s16 <= top_p_s15;
     for (int c = 0; c < 3; c++) begin
       mant_n_s16[1+c] <= {norm_c_s15[c][15:0], 1'b0};
-      shift_s16[1+c] <= 8'(lz_c_s15[c]) - 8'(lz_s_s15) + 8'd21 + 8'(top_p_s15);
+      shift_s16[1+c] <= 8'(lz_c_s15[c]) - 8'(lz_s_s15) + 8'd21;
     end
-    neg_s16 <= {3'b000, neg_w_s15};
+    neg_s16 <= neg_w_s15;
     zero_s16 <= {~|sum_c_s15[2], ~|sum_c_s15[1], ~|sum_c_s15[0], zero_w_s15};
     fit_ok_s16 <= fit_ok_s15;
     ratio_ok_s16 <= ratio_ok_s15;
@@ -428,7 +434,8 @@ module hru_solver (
   logic [QUOTIENTS-1:0][26:0] part_x_low_s17;
   logic [QUOTIENTS-1:0][26:0] part_x_high_s17;
   logic [QUOTIENTS-1:0][7:0]  shift_s17;
-  logic [QUOTIENTS-1:0]       neg_s17;
+  logic                       top_p_s17;
+  logic                       neg_s17;
   logic [QUOTIENTS-1:0]       zero_s17;
   logic                       fit_ok_s17;
   logic                       ratio_ok_s17;
@@ -450,6 +457,7 @@ module hru_solver (
       part_x_high_s17[q] <= 27'(cofactor_s16[q]) * 27'(mant_n_full_s16[q][17:9]);
     end
     shift_s17 <= shift_s16;
+    top_p_s17 <= top_p_s16;
     neg_s17 <= neg_s16;
     zero_s17 <= zero_s16;
     fit_ok_s17 <= fit_ok_s16;
@@ -462,7 +470,8 @@ module hru_solver (
 
   logic [QUOTIENTS-1:0][18:0] prod_x_s18;
   logic [QUOTIENTS-1:0][7:0]  shift_s18;
-  logic [QUOTIENTS-1:0]       neg_s18;
+  logic                       top_p_s18;
+  logic                       neg_s18;
   logic [QUOTIENTS-1:0]       zero_s18;
   logic                       fit_ok_s18;
   logic                       ratio_ok_s18;
@@ -478,6 +487,7 @@ module hru_solver (
     for (int q = 0; q < QUOTIENTS; q++)
       prod_x_s18[q] <= prod_x_full_s17[q][35:17];
     shift_s18 <= shift_s17;
+    top_p_s18 <= top_p_s17;
     neg_s18 <= neg_s17;
     zero_s18 <= zero_s17;
     fit_ok_s18 <= fit_ok_s17;
@@ -490,17 +500,20 @@ module hru_solver (
 
   logic [QUOTIENTS-1:0][16:0] mant_x_s19;
   logic [QUOTIENTS-1:0][7:0]  shift_s19;
-  logic [QUOTIENTS-1:0]       neg_s19;
+  logic                       top_p_s19;
+  logic [QUOTIENTS-1:0]       top_x_s19;
+  logic                       neg_s19;
   logic [QUOTIENTS-1:0]       zero_s19;
   logic                       fit_ok_s19;
   logic                       ratio_ok_s19;
 
-  // s = eX - eP - 35 + F becomes a right shift once both top bits are known
   always_ff @(posedge clk_math[19]) begin
     for (int q = 0; q < QUOTIENTS; q++) begin
       mant_x_s19[q] <= prod_x_s18[q][18] ? prod_x_s18[q][17:1] : prod_x_s18[q][16:0];
-      shift_s19[q] <= shift_s18[q] - 8'(prod_x_s18[q][18]);
+      top_x_s19[q] <= prod_x_s18[q][18];
     end
+    shift_s19 <= shift_s18;
+    top_p_s19 <= top_p_s18;
     neg_s19 <= neg_s18;
     zero_s19 <= zero_s18;
     fit_ok_s19 <= fit_ok_s18;
@@ -513,7 +526,9 @@ module hru_solver (
 
   logic [QUOTIENTS-1:0][16:0] mant_x_s20, mant_x_s21;
   logic [QUOTIENTS-1:0][7:0]  shift_s20, shift_s21;
-  logic [QUOTIENTS-1:0]       neg_s20, neg_s21;
+  logic                       top_p_s20, top_p_s21;
+  logic [QUOTIENTS-1:0]       top_x_s20, top_x_s21;
+  logic                       neg_s20, neg_s21;
   logic [QUOTIENTS-1:0]       zero_s20, zero_s21;
   logic                       fit_ok_s20, fit_ok_s21;
   logic                       ratio_ok_s20, ratio_ok_s21;
@@ -521,6 +536,8 @@ module hru_solver (
   always_ff @(posedge clk_math[20]) begin
     mant_x_s20 <= mant_x_s19;
     shift_s20 <= shift_s19;
+    top_p_s20 <= top_p_s19;
+    top_x_s20 <= top_x_s19;
     neg_s20 <= neg_s19;
     zero_s20 <= zero_s19;
     fit_ok_s20 <= fit_ok_s19;
@@ -530,6 +547,8 @@ module hru_solver (
   always_ff @(posedge clk_math[21]) begin
     mant_x_s21 <= mant_x_s20;
     shift_s21 <= shift_s20;
+    top_p_s21 <= top_p_s20;
+    top_x_s21 <= top_x_s20;
     neg_s21 <= neg_s20;
     zero_s21 <= zero_s20;
     fit_ok_s21 <= fit_ok_s20;
@@ -543,7 +562,9 @@ module hru_solver (
   logic [QUOTIENTS-1:0][26:0] part_u_low_s22;
   logic [QUOTIENTS-1:0][26:0] part_u_high_s22;
   logic [QUOTIENTS-1:0][7:0]  shift_s22;
-  logic [QUOTIENTS-1:0]       neg_s22;
+  logic                       top_p_s22;
+  logic [QUOTIENTS-1:0]       top_x_s22;
+  logic                       neg_s22;
   logic [QUOTIENTS-1:0]       zero_s22;
   logic                       fit_ok_s22;
   logic                       ratio_ok_s22;
@@ -561,6 +582,8 @@ module hru_solver (
       part_u_high_s22[q] <= 27'(recip_s21) * 27'(mant_x_full_s21[q][17:9]);
     end
     shift_s22 <= shift_s21;
+    top_p_s22 <= top_p_s21;
+    top_x_s22 <= top_x_s21;
     neg_s22 <= neg_s21;
     zero_s22 <= zero_s21;
     fit_ok_s22 <= fit_ok_s21;
@@ -573,7 +596,9 @@ module hru_solver (
 
   logic [QUOTIENTS-1:0][35:0] prod_u_s23;
   logic [QUOTIENTS-1:0][7:0]  shift_s23;
-  logic [QUOTIENTS-1:0]       neg_s23;
+  logic                       top_p_s23;
+  logic [QUOTIENTS-1:0]       top_x_s23;
+  logic                       neg_s23;
   logic [QUOTIENTS-1:0]       zero_s23;
   logic                       fit_ok_s23;
   logic                       ratio_ok_s23;
@@ -582,6 +607,8 @@ module hru_solver (
     for (int q = 0; q < QUOTIENTS; q++)
       prod_u_s23[q] <= 36'(part_u_low_s22[q]) + {part_u_high_s22[q], 9'd0};
     shift_s23 <= shift_s22;
+    top_p_s23 <= top_p_s22;
+    top_x_s23 <= top_x_s22;
     neg_s23 <= neg_s22;
     zero_s23 <= zero_s22;
     fit_ok_s23 <= fit_ok_s22;
@@ -589,35 +616,49 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s24 final shift, overflow of the magnitude
+  // s24 final shift by multiples of four
   // ---------------------------------------------------------------
 
   // u lies in [2^34 - 2^17, 2^36) for every reciprocal, so a shift to the
   // left always saturates and is not built. A shift of zero saturates
-  // through the bits above the limit.
+  // through the bits above the limit. The shift is split at its two low
+  // bits, and the bits above the 22 that s25 still needs fold into one
+  // overflow flag.
+  //
+  // The top bits of P and mX join the shift count s = eX - eP - 35 + F
+  // only here, and s25 forms the two low bits of the count again from the
+  // same terms.
 
-  logic [QUOTIENTS-1:0][18:0] shifted_s24;
+  logic [QUOTIENTS-1:0][21:0] coarse_s24;
+  logic [QUOTIENTS-1:0][1:0]  low_s24;
+  logic                       top_p_s24;
+  logic [QUOTIENTS-1:0]       top_x_s24;
   logic [QUOTIENTS-1:0]       over_s24;
-  logic [QUOTIENTS-1:0]       neg_s24;
+  logic                       neg_s24;
   logic [QUOTIENTS-1:0]       zero_s24;
   logic                       fit_ok_s24;
   logic                       ratio_ok_s24;
 
+  logic [QUOTIENTS-1:0][7:0]  count_s23;
   logic [QUOTIENTS-1:0][5:0]  amount_s23;
-  logic [QUOTIENTS-1:0][35:0] shifted_s23;
+  logic [QUOTIENTS-1:0][35:0] coarse_s23;
 
   always_comb begin
     for (int q = 0; q < QUOTIENTS; q++) begin
-      amount_s23[q] = shift_s23[q][7:6] == 2'b00 ? shift_s23[q][5:0] : 6'd63;
-      shifted_s23[q] = prod_u_s23[q] >> amount_s23[q];
+      count_s23[q] = shift_s23[q] + 8'(top_p_s23) - 8'(top_x_s23[q]);
+      amount_s23[q] = count_s23[q][7:6] == 2'b00 ? count_s23[q][5:0] : 6'd63;
+      coarse_s23[q] = prod_u_s23[q] >> {amount_s23[q][5:2], 2'b00};
     end
   end
 
   always_ff @(posedge clk_math[24]) begin
     for (int q = 0; q < QUOTIENTS; q++) begin
-      shifted_s24[q] <= shifted_s23[q][18:0];
-      over_s24[q] <= shift_s23[q][7] || (shifted_s23[q] >> LIMIT_BITS[q]) != 36'd0;
+      coarse_s24[q] <= coarse_s23[q][21:0];
+      low_s24[q] <= shift_s23[q][1:0];
+      over_s24[q] <= count_s23[q][7] || coarse_s23[q][35:22] != 14'd0;
     end
+    top_p_s24 <= top_p_s23;
+    top_x_s24 <= top_x_s23;
     neg_s24 <= neg_s23;
     zero_s24 <= zero_s23;
     fit_ok_s24 <= fit_ok_s23;
@@ -625,46 +666,70 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s25 saturation of the magnitude
+  // s25 last shift steps, kR, kG and kB complete
   // ---------------------------------------------------------------
 
-  logic [QUOTIENTS-1:0][18:0] mag_s25;
-  logic [QUOTIENTS-1:0]       neg_s25;
-  logic [QUOTIENTS-1:0]       zero_s25;
+  // The colors are never negative, so their results are complete here.
+  // wq leaves with the three shifted bits above its limit and is saturated
+  // in s26, next to its sign.
+
+  logic [21:0]                mag_w_s25;
+  logic                       over_w_s25;
+  logic                       neg_s25;
+  logic                       zero_w_s25;
+  logic [2:0][17:0]           k_s25;
   logic                       fit_ok_s25;
   logic                       ratio_ok_s25;
 
+  logic [QUOTIENTS-1:0][1:0]  fine_s24;
+  logic [QUOTIENTS-1:0][21:0] shifted_s24;
+  logic [QUOTIENTS-1:0]       above_s24;
+
+  // A count clamped to 63 leaves a zero coarse value, so the unclamped low
+  // bits serve as well.
+  always_comb begin
+    for (int q = 0; q < QUOTIENTS; q++) begin
+      fine_s24[q] = low_s24[q] + 2'(top_p_s24) - 2'(top_x_s24[q]);
+      shifted_s24[q] = coarse_s24[q] >> fine_s24[q];
+      above_s24[q] = over_s24[q] || (shifted_s24[q] >> LIMIT_BITS[q]) != 22'd0;
+    end
+  end
+
   always_ff @(posedge clk_math[25]) begin
-    for (int q = 0; q < QUOTIENTS; q++)
-      mag_s25[q] <= over_s24[q] ? 19'((36'd1 << LIMIT_BITS[q]) - 36'd1) : shifted_s24[q];
+    mag_w_s25 <= shifted_s24[0];
+    over_w_s25 <= over_s24[0];
     neg_s25 <= neg_s24;
-    zero_s25 <= zero_s24;
+    zero_w_s25 <= zero_s24[0];
+    for (int c = 0; c < 3; c++) begin
+      if (zero_s24[1+c])
+        k_s25[c] <= '0;
+      else if (above_s24[1+c])
+        k_s25[c] <= '1;
+      else
+        k_s25[c] <= shifted_s24[1+c][17:0];
+    end
     fit_ok_s25 <= fit_ok_s24;
     ratio_ok_s25 <= ratio_ok_s24;
   end
 
   // ---------------------------------------------------------------
-  // s26 sign and zero numerator
+  // s26 saturation and sign of wq
   // ---------------------------------------------------------------
 
-  logic [QUOTIENTS-1:0][19:0] quot_s25;
+  logic [18:0] limited_w_s25;
 
-  always_comb begin
-    for (int q = 0; q < QUOTIENTS; q++) begin
-      if (zero_s25[q])
-        quot_s25[q] = '0;
-      else if (neg_s25[q])
-        quot_s25[q] = -20'(mag_s25[q]);
-      else
-        quot_s25[q] = 20'(mag_s25[q]);
-    end
-  end
+  assign limited_w_s25 = over_w_s25 || mag_w_s25[21:19] != 3'd0 ? 19'h7ffff : mag_w_s25[18:0];
 
   always_ff @(posedge clk_math[26]) begin
-    wq_s26 <= quot_s25[0];
-    k_r_s26 <= quot_s25[1][17:0];
-    k_g_s26 <= quot_s25[2][17:0];
-    k_b_s26 <= quot_s25[3][17:0];
+    if (zero_w_s25)
+      wq_s26 <= '0;
+    else if (neg_s25)
+      wq_s26 <= -20'(limited_w_s25);
+    else
+      wq_s26 <= 20'(limited_w_s25);
+    k_r_s26 <= k_s25[0];
+    k_g_s26 <= k_s25[1];
+    k_b_s26 <= k_s25[2];
     fit_ok_s26 <= fit_ok_s25;
     ratio_ok_s26 <= ratio_ok_s25;
   end

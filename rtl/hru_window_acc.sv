@@ -352,10 +352,20 @@ module hru_window_acc
   // ---------------------------------------------------------------
 
   // lane 0 spans columns 2p-4 .. 2p, lane 1 spans 2p-3 .. 2p+1
+  window_pair_t  reduced_s06 [2];
+
+  assign reduced_s06[0] = reduce_four(older_s06[0], widen_pair(column_s06[0]));
+  assign reduced_s06[1] = reduce_six(older_s06[1], widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+
+  // The pixel count is added up here, where the stage has time to spare,
+  // and leaves with a zero carry word.
   always_ff @(posedge clk_s07) begin
-    window_s07[0] <= reduce_four(older_s06[0], widen_pair(column_s06[0]));
-    window_s07[1] <= reduce_six(older_s06[1], widen_pair(column_s06[0]), widen_pair(column_s06[1]));
-    center_s07    <= center_s06;
+    for (int lane = 0; lane < 2; lane++) begin
+      window_s07[lane]      <= reduced_s06[lane];
+      window_s07[lane][0].n <= reduced_s06[lane][0].n + reduced_s06[lane][1].n;
+      window_s07[lane][1].n <= '0;
+    end
+    center_s07 <= center_s06;
   end
 
   always_ff @(posedge clk_s08) begin

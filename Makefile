@@ -58,13 +58,21 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,coverage -j $(SIGNOFF_JOBS) --out build/signoff/hru.coverage
 
+# The sign-off command's layout checks on the flow's routed layout: no
+# unconstrained endpoint or unmatched constraint, legal macros, a connected
+# grid, every net routed without violation, and no slack or electrical miss
+# that signoff/pending does not list.
+layout-check: $(FINAL_DEF)
+	signoff run $(CONFIG) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical \
+	    -j $(SIGNOFF_JOBS) --out build/signoff/hru.layout
+
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
 OWN_CHECKS := floorplan-check reset-sim scan-sim
 -include scripts/checks.mk
 
-CI_STEPS := mutants synth equiv flow early floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test
+CI_STEPS := mutants coverage synth flow equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 ci check:
@@ -88,4 +96,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth sim bench mutants coverage early ci check signoff clean flow floorplan-check FORCE
+.PHONY: all synth sim bench mutants coverage layout-check early ci check signoff clean flow floorplan-check FORCE

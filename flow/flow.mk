@@ -14,6 +14,11 @@ PLACED_DEF  := $(BUILD)/placed.def
 FINAL_DEF   := $(BUILD)/final.def
 FINAL_GDS   := $(BUILD)/final.gds
 
+# The equivalence proof takes the flow's last netlist, which has the scan
+# chains stitched.
+EQUIV_NETLIST ?= $(BUILD)/final.v
+EQUIV_SCAN    ?= 1
+
 # ===============================================================
 # Input stamps
 # ===============================================================

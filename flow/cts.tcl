@@ -114,6 +114,13 @@ if {$far_leaves > 0} {
 # takes from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# The SRAM clock pins take a larger hold uncertainty than the clock, so
+# that hold repair pads the paths into the macros further (see the route
+# stage). A pin's uncertainty replaces its clock's.
+foreach entry $sram_clocks {
+  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins "[[lindex $entry 0] getName]/clk"]
+}
 estimate_parasitics -placement
 
 # ===============================================================
@@ -123,7 +130,13 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
+
+# hold repair in LVT and RVT only
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement
 

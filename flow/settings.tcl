@@ -116,6 +116,9 @@ set clock_cluster_size 24
 set sram_leaf_reach   20.0
 set hold_margin       5
 
+# replaces the clock's 8 ps of hold uncertainty at the SRAM clock pins
+set sram_hold_uncertainty 23
+
 # ===============================================================
 # Routing and fill
 # ===============================================================
@@ -124,4 +127,8 @@ set route_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set route_bottom      M2
 set route_top         M7
 set route_slack_floor 20
+set route_setup_margin 10
+set route_repair_rounds 2
+set vt_recovery_margin 15
+set vt_recovery_steps {100 60 40 25}
 set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

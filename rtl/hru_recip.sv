@@ -77,7 +77,7 @@ module hru_recip (
   // ---------------------------------------------------------------
 
   logic [16:0]        seed_s20;
-  logic [27:0]        corr_low_s20;
+  logic [17:0]        corr_low_s20;
   logic [27:0]        corr_mid_s20;
   logic signed [25:0] corr_high_s20;
 
@@ -87,7 +87,7 @@ module hru_recip (
 
   always_ff @(posedge clk_s20) begin
     seed_s20 <= seed_s19;
-    corr_low_s20 <= 28'(seed_full_s19) * 28'(error_s19[9:0]);
+    corr_low_s20 <= 18'((28'(seed_full_s19) * 28'(error_s19[9:0])) >> 10);
     corr_mid_s20 <= 28'(seed_full_s19) * 28'(error_s19[19:10]);
     corr_high_s20 <= $signed({1'b0, seed_full_s19}) * $signed(error_s19[27:20]);
   end
@@ -99,14 +99,15 @@ module hru_recip (
   // y stays within [2^17 - 1, 2^18 - 4] for every mantissa, so the clamp
   // to 2^18 - 1 of the arithmetic is not built. The unit testbench sweeps
   // all 2^17 mantissas. The sum is positive and below 2^54, so it is formed
-  // modulo 2^54.
+  // modulo 2^54. Bits 9:0 of the low product meet only zeros and carry
+  // nothing into the kept bits, so they are not registered.
 
   logic [53:0] newton_s20;
 
   assign newton_s20 = {1'b0, 1'b1, seed_s20, 35'd0}
                     + {{8{corr_high_s20[25]}}, corr_high_s20, 20'd0}
                     + {16'd0, corr_mid_s20, 10'd0}
-                    + 54'(corr_low_s20);
+                    + {26'd0, corr_low_s20, 10'd0};
 
   always_ff @(posedge clk_s21) recip_s21 <= newton_s20[52:35];
 

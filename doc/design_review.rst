@@ -14,8 +14,7 @@ The table below gives each finding's failing case, its severity, the fix and
 the test or run that covers it. Tests are runs of the top-level testbench,
 and two assertions run in every test: "no transfer in reset" in the
 testbench and "one access per macro per cycle" in the line store. Runs are
-named by their run record, and "planned" marks a run that has not been made
-yet. Sections cited are those of the Leopon-HRU Highlight Recovery Unit
+named by their run record. Sections cited are those of the Leopon-HRU Highlight Recovery Unit
 specification unless the Leopon-HRU Interface Specification is named.
 
 .. list-table::
@@ -81,7 +80,8 @@ specification unless the Leopon-HRU Interface Specification is named.
        217 ps.
      - serious
      - The root gate's enable comes from registers only (section 6.6).
-     - planned: placed timing at SS, sign-off timing at SS (gating check)
+     - runs/signoff_01 (sign-off slack at SS: the root gate enable has
+       +89 ps of setup slack with 318 ps of insertion)
    * - R8
      - ``rst_n`` alone in blanking finds every gate closed, so status
        request, shadow registers and counters keep their old values.
@@ -106,8 +106,8 @@ specification unless the Leopon-HRU Interface Specification is named.
      - serious
      - Every register passes two gate levels, with always-enabled gates on
        the free-running branch (sections 6.3, 6.5).
-     - planned: clock tree skew script, sign-off timing at SS and FF
-       (clocks check)
+     - runs/signoff_01 (sign-off clocks: port register skew 11.1 ps),
+       clock report script
    * - R11
      - A shared channel must carry 1,046 escapes with 705 vertical tracks on
        M5 and M7.
@@ -115,12 +115,14 @@ specification unless the Leopon-HRU Interface Specification is named.
      - Escapes leave on M4 and run over their own macro on M5 to M7, supply
        stacks keep 6 um from each pin edge, south pins cross the south
        macros (section 7.3).
-     - planned: global route congestion map
+     - runs/route_01 (global route congestion map: no overflow against
+       the real track count, congestion in the band's middle, not at the
+       channel mouths)
    * - R12
      - A 5 ns APB budget in the 5 ns shift period leaves -21 ps.
      - serious
      - Every port is budgeted at 2.5 ns each way in ``shift`` (section 6.6).
-     - planned: sign-off timing in shift
+     - runs/signoff_01 (sign-off slack in ``shift`` at SS, FF and TT)
    * - R13
      - With one lane, one pad cycle a line cannot complete center W - 1,
        which needs columns W and W + 1.
@@ -140,14 +142,15 @@ specification unless the Leopon-HRU Interface Specification is named.
      - minor
      - ``clk`` at the south mouth of channel C, with the root gate on the
        first band row above it (section 7.5).
-     - planned: floorplan check on the placed design
+     - floorplan check on the placed design (``make floorplan-check``)
    * - R16
      - An SRAM clock pin on a band leaf net (about 90 um, 25 fF) sees about
        125 ps of slew against 60 ps.
      - minor
      - A leaf buffer within 20 um of each SRAM clock pin, in channel rows of
        at least 14 um with taps (sections 6.5, 7.3).
-     - planned: clock tree skew script, sign-off timing (clocks check)
+     - runs/cts_01 (leaf buffers 1.8 to 2.0 um from the pins),
+       runs/signoff_01 (sign-off clocks: clock slew 27.9 ps)
    * - R17
      - The SRAM Liberty view charges 2.69 pJ in every cycle (3.8 mW), and
        3 mW is added on top, so the drop is understated if taken from the
@@ -155,7 +158,7 @@ specification unless the Leopon-HRU Interface Specification is named.
      - minor
      - Each macro's clock is gated by its access enable, which halves the
        view's part, and the drop is taken with both parts (section 8.2).
-     - planned: sign-off power and IR
+     - runs/signoff_01 (sign-off power and IR; the drop is still open)
    * - C1
      - A commit is pending and stripes arrive back to back, so the pipeline
        never drains between frames and the commit is never taken.

@@ -918,8 +918,8 @@ yet.
 
 Every target of this specification is measured either by the sign-off command
 or by one of the project's own scripts, as listed below. The sign-off checks
-are named as the command names them. A project script that does not exist
-yet is marked planned.
+are named as the command names them, and each project script is a make
+target that fails on a miss or when it cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -969,41 +969,43 @@ yet is marked planned.
      - sign-off ``clocks``
    * - Clock skew and insertion, SRAM clock pins included
      - section 6.5
-     - project script: clock tree check (planned)
+     - project script: clock report (``make clock-report``)
    * - Crossings and resets bounded, exceptions with reasons
      - every crossing listed
      - sign-off ``crossings``, ``constrained`` and ``exceptions``
    * - Stage balance
      - every datapath stage within 70 ps of the worst, SRAM and port stages
        aside
-     - project script: stage slack table (planned)
+     - project script: stage slack table (``make stage-slack``)
    * - Fanout of ``adv`` and mode select registers
      - 32 loads at most
-     - project script: fanout check (planned)
+     - project script: fanout check (``make fanout``)
    * - Vt mix
      - SLVT at most 28% of cells
-     - project script: Vt count (planned)
+     - project script: Vt count (``make vt-share``)
    * - Idle power
      - standard-cell power at most 15% of full load
-     - project script: idle power from the idle and workload runs (planned)
+     - project script: idle power from the idle and full-load windows of
+       the workload run (``make idle-power``)
    * - Outline and utilization
      - height 1.25 x width, 0.62 starting utilization
-     - project script: floorplan check (planned), and the die area joins
+     - project script: floorplan check (``make floorplan-check``), and the
+       die area joins
        the sign-off ``goals`` at RTL freeze
    * - Pin sides, macro orientation, keep-outs, channel rows
      - sections 7.2 to 7.5
-     - project script: floorplan check (planned)
+     - project script: floorplan check (``make floorplan-check``)
    * - Routing layers
      - signals on M1 to M7, power on M8 and M9
-     - sign-off ``routing``, and the floorplan check (planned) for the
+     - sign-off ``routing``, and the floorplan check for the
        settings
    * - Scan chains
      - 16 chains, 15 on ``clk`` and 1 on ``pclk``
      - floorplan check for the chains, and a scan shift simulation through
-       every chain (both planned)
+       every chain (``make scan-sim``)
    * - No unknown control output after reset
      - every control output
-     - project script: four-state reset simulation (planned)
+     - project script: four-state reset simulation (``make reset-sim``)
    * - Static IR drop
      - 2.5% on each rail, 3 mW added for each SRAM
      - sign-off ``power`` and ``ir`` at the feed points of the Leopon-HRU

@@ -14,8 +14,9 @@ The table below gives each finding's failing case, its severity, the fix and
 the test or run that covers it. Tests are runs of the top-level testbench,
 and two assertions run in every test: "no transfer in reset" in the
 testbench and "one access per macro per cycle" in the line store. Runs are
-named by their run record. Sections cited are those of the Leopon-HRU Highlight Recovery Unit
-specification unless the Leopon-HRU Interface Specification is named.
+named by their run record. Sections cited are those of the Leopon-HRU
+Highlight Recovery Unit specification unless the Leopon-HRU Interface
+Specification is named.
 
 .. list-table::
    :header-rows: 1

@@ -8,3 +8,5 @@ route_01,2026-12-25,c6a0881,detailed route,15.1,0,6.8,0,0,44290,104162,"global r
 route_01_signoff,2026-12-25,c6a0881,signoff slack electrical clocks,21.2,,1.6,,,44290,104162,"PASS slack 36/36, electrical 13/13, clocks 16/16; latency 301 ps, skew 28.4 ps, port skew 8.6 ps, clock slew 28.7 ps; SRAM paths estimates"
 signoff_01,2026-12-25,0a94388,sign-off,20.2,0,-1.9,0,2985,66677,104801,"first whole sign-off: FAIL on mutants, structure, ir (16.6%), drc, hold at FF, slew, record"
 route_02,2026-12-25,0a94388,signoff slack electrical clocks,12.7,0,7.6,0,0,44409,107387,"PASS slack 36/36, electrical 13/13, clocks 16/16; one repair round on extracted routes (1642 hold buffers, scan_en tree repaired with case analysis lifted); 10132 SLVT cells to LVT, SLVT 8.20%; flow +15.0 ps setup; uncommitted flow"
+place_01,2026-12-25,c6a0881,placement,21.4,0,,,,43462,90466,"ideal clocks; working-tree RTL with the re-pipelined solver; floorplan check passes"
+stage_01,2026-12-25,dc6bd9f,detailed route,14.3,0,6.8,0,0,,104257,"stage spread 358.4 -> 80.2 ps; only s05 over the 70 ps bar"

@@ -833,8 +833,9 @@ straps. Over the macros, signals use M5 to M7.
 --------
 
 The block has one supply, VDD, and its ground, VSS. The standard-cell rails
-are the followpins on M1 and M2. Above them the grid has straps on M8 and M9
-only, so M3 to M7 stay free for signals apart from the via stacks.
+are the followpins on M1 and M2, which are joined by V1 cuts along their whole
+length. Above them the grid has straps on M8 and M9 only, so M3 to M7 stay
+free for signals apart from the via stacks.
 
 The grid is listed below (core coordinates).
 
@@ -842,36 +843,41 @@ The grid is listed below (core coordinates).
 Layer    Direction    Width    Pitch     Position
 =======  ===========  =======  ========  ==========================================
 M1, M2   horizontal   18 nm    0.54 um   followpins on every row boundary
-M8       horizontal   6 x 0.1  21.6 um   VDD group at y = 5.4 + 21.6k, VSS
-                      um                 group at y = 16.2 + 21.6k
-M9       vertical     1.6 um   21.6 um   VDD at x = 5.4 + 21.6k, VSS at
-                                         x = 16.2 + 21.6k, one more VDD strap
-                                         at x = W - 5.4
+M8       horizontal   6 x 0.1  10.8 um   VDD group at y = 5.4 + 10.8k, VSS
+                      um                 group at y = 10.8 + 10.8k
+M9       vertical     1.6 um   5.4 um    VDD at x = 5.4 + 5.4k, VSS at
+                                         x = 8.1 + 5.4k
 =======  ===========  =======  ========  ==========================================
 
 Each M8 strap is a group of six 0.1 um fingers, 0.27 um apart, that lie in
 the gaps between rails and touch none. A solid 1.6 um strap on M8 lies over
 rails of both nets, since M8 runs parallel to them, and would cut the other
 net's via stacks. The fingers let every rail rise to M9 between them, and
-they join M9 at every crossing of their net. Channels whose middle has no M9
-strap of a net get one of their own.
+they join M9 at every crossing of their net.
 
-A strap is placed only where its whole width lies inside the core. The
-starting outline then has 11 VDD and 10 VSS straps on M9 and 13 of each on
-M8. The regular pattern would leave the east ends of the VDD rails 21.4 um
-from their last strap, which doubles their drop there, so one more VDD strap
-is placed 5.4 um from the east edge. Every rail end is then within 16.2 um of
-a strap of its net.
+The M9 straps of the two nets are 1.1 um apart, just over the 1.0 um that
+the rules ask between long M9 edges. A strap is placed only where its whole
+width lies inside the core. The routed outline (231.0 x 288.6 um) then has 42
+straps of each net on M9, and 27 VDD and 26 VSS groups on M8. Every rail end
+lies within 8.1 um of a strap of its net. Where a rail end would lie more
+than 10.8 um from one on another outline, or a channel's middle has no M9
+strap of a net, the grid adds a strap of that net, since channel repair
+cannot add one once M8 is in the grid.
 
-The rails are joined to the M9 straps of their net by via stacks from M1 to
-M9 at every crossing. M8 and M9 are joined at every crossing of the same net.
+Every rail rises from M2 to each M9 strap of its net that crosses it, so a
+rail meets a stack of its net every 5.4 um. A stack holds at most four cuts
+on each via level (V5 has one), because the rules limit an M5 pad to 480 nm
+and an M7 pad to 640 nm across the layer's direction. M8 and M9 are joined at
+every crossing of the same net.
+
 Each SRAM has 110 VDD and 110 VSS straps on M4 (0.096 um wide, 0.768 um
 pitch), which run across the whole macro. They are joined to every M9 strap
-of their net that crosses the macro by stacks from M4 to M9. No stack is
-placed within 6 um of an SRAM pin edge (section 7.3). With the columns of
-section 7.2, every macro keeps at least one stack column of each net outside
-those strips. Cut pitches on M6 to M9 are set explicitly, because the
-default via arrays there break the kit's via spacing rules.
+of their net that crosses the macro by stacks from M4 to M9. No stack below
+M8 is placed within 6 um of an SRAM pin edge over the macro rows and their
+channels (section 7.3). The band's rows keep every stack. With the columns of
+section 7.2, every macro keeps at least four stack columns of each net outside
+those strips. Cut pitches on M6 to M9 are set explicitly, because the default
+via arrays there break the kit's via spacing rules.
 
 8.2 Static drop
 ---------------
@@ -891,27 +897,17 @@ macro clocked in every cycle.
 
 The feed points are those of the SoC grid on the M9 straps, given in the
 Leopon-HRU Integration Notes, section 5. VDD and VSS are fed every 50 um along
-every M9 strap, and sign-off analyzes the drop with exactly these points. A hand estimate of the drop for this grid, with uniform load
-and without the help of the M8 mesh, is listed below per W/mm2 of power
-density.
+every M9 strap, and sign-off analyzes the drop with exactly these points.
 
-===================  ============================  =================
-Part                 Model                         Drop per W/mm2
-===================  ============================  =================
-M9 strap             25 um to a feed, 0.22 ohm/um  2.1 mV
-Rails (M1 and M2)    10.8 um to a stack,           1.3 mV
-                     27 ohm/um
-Via stacks           about 4 ohm a stack           0.1 mV
-Total                                              3.5 mV
-===================  ============================  =================
-
-By this estimate the band holds the 17.5 mV limit up to about 5.0 W/mm2 of
-cell power density, and the 16.2 um rail ends at the west edge up to about
-3.4 W/mm2. A macro adds up to about 5 mV along its own M4 straps (7 mA over
-110 straps, fed from one stack column up to 33 um away), which still leaves
-room at 1.75 W/mm2. These figures are estimates. The drop is measured by the
-sign-off power and IR analysis on the routed layout, which has not been run
-yet.
+The first grid, with rails on M1 alone and a stack of each net every
+21.6 um, was estimated by hand at 3.5 mV per W/mm2 and measured by sign-off
+at 116 mV (16.6%) worst on VDD, with an average of only 3.6 mV. The M1 rails
+are about 70 ohm/um, not the 27 ohm/um of the estimate, and the pin-edge
+keep-out strips reached into the band's edge rows and took their stacks.
+The grid of section 8.1, with rails on M1 and M2, a strap of each net every
+5.4 um and strips over the macro rows only, measured 7.5 mV (1.07%) on VDD
+and 8.5 mV (1.21%) on VSS at 112 mW (runs/pdn_02). The SRAM power in these
+figures rests on the macro's typical-only view and is an estimate.
 
 9. Sign-off targets
 ===================

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# pdn.tcl    Power grid on M1 rails, M8 and M9 straps
+# pdn.tcl    Power grid on M1-M2 rails, M8 and M9 straps
 # ---------------------------------------------------------------
 
 source flow/settings.tcl
@@ -26,9 +26,10 @@ set_voltage_domain -name Core -power $power_net -ground $ground_net
 
 # SRAM escapes climb from M4 to M5-M7 right beside the pin edge, so
 # no supply via stack below M8 may stand in a strip on either side of
-# it. The grid is built whole and the stacks in the strips are taken
-# out afterwards. Blockages during pdngen would be simpler, but they
-# stop its channel repair once M8 is in the grid.
+# it. A strip covers the macro row and its channel only, never the
+# band's rows. The grid is built whole and the stacks in the strips are
+# taken out afterwards. Blockages during pdngen would be simpler, but
+# they stop its channel repair once M8 is in the grid.
 set strips {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -37,9 +38,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
   set reach [expr {round($supply_keepout * $dbu)}]
-  set halo  [expr {round($macro_halo * $dbu)}]
-  lappend strips [list [expr {$edge - $reach}] [expr {[$box yMin] - $halo}] \
-                       [expr {$edge + $reach}] [expr {[$box yMax] + $halo}]]
+  lappend strips [list [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]]
 }
 
 # ===============================================================
@@ -53,7 +52,9 @@ foreach inst [$block getInsts] {
 # that pass between the fingers, and the fingers join M9 where they
 # cross it.
 define_pdn_grid -name core -pins M9 -starts_with POWER
-add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
 
 set core_box    [$block getCoreArea]
 set core_left   [expr {[$core_box xMin] / double($dbu)}]
@@ -170,7 +171,13 @@ foreach span $free_spans {
   }
 }
 
-add_pdn_connect -grid core -layers [list $rail_layer M9] -cut_pitch $cut_pitch
+# M1 and M2 rails are joined along their whole length. A stack rises
+# from the M2 rail at every crossing of an M9 strap of its net. Its
+# cuts are held to a few columns because M5 and M7 pads may be at most
+# 480 and 640 nm wide across their direction.
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M9] \
+  -cut_pitch $cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # ===============================================================
@@ -181,7 +188,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 # the M8 fingers over the macro join the same straps.
 define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $cut_pitch
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 pdngen
 
@@ -206,18 +213,20 @@ proc box_in_strips {box} {
   return 0
 }
 
-# A stack leaves via boxes and, on some layers, small patches of metal.
-# Both count, the M1 rails do not.
+# A stack leaves via boxes from M2 up and, on some layers, small
+# patches of metal. Both count. The rails and the V1 cuts that join
+# them stay, since nothing escapes on M1 or M2.
 proc via_below_m8 {box} {
   if {[$box isVia]} {
     set via [$box getTechVia]
     if {$via eq "NULL"} {
       set via [$box getBlockVia]
     }
-    return [expr {[[$via getBottomLayer] getRoutingLevel] < 8}]
+    set level [[$via getBottomLayer] getRoutingLevel]
+    return [expr {$level > 1 && $level < 8}]
   }
   set level [[$box getTechLayer] getRoutingLevel]
-  return [expr {$level > 1 && $level < 8}]
+  return [expr {$level > 2 && $level < 8}]
 }
 
 set removed 0

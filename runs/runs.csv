@@ -10,3 +10,4 @@ signoff_01,2026-12-25,0a94388,sign-off,20.2,0,-1.9,0,2985,66677,104801,"first wh
 route_02,2026-12-25,0a94388,signoff slack electrical clocks,12.7,0,7.6,0,0,44409,107387,"PASS slack 36/36, electrical 13/13, clocks 16/16; one repair round on extracted routes (1642 hold buffers, scan_en tree repaired with case analysis lifted); 10132 SLVT cells to LVT, SLVT 8.20%; flow +15.0 ps setup; uncommitted flow"
 place_01,2026-12-25,c6a0881,placement,21.4,0,,,,43462,90466,"ideal clocks; working-tree RTL with the re-pipelined solver; floorplan check passes"
 stage_01,2026-12-25,dc6bd9f,detailed route,14.3,0,6.8,0,0,,104257,"stage spread 358.4 -> 80.2 ps; only s05 over the 70 ps bar"
+pdn_02,2026-12-25,0a94388,power grid,18.6,0,7.2,0,0,44324,111386,"M1+M2 rails, M9 at 5.4 um per net, 4-cut stacks, strips off the band rows; signoff PASS grid power ir drc: VDD 7.46 mV (1.07%), VSS 8.48 mV (1.21%) at 112.1 mW; drc on 144 of 720 windows; floorplan-check still expects M1 rails only; uncommitted flow"

@@ -20,7 +20,7 @@ ASPECT_TOLERANCE = 0.01
 CHANNEL_ROW_MIN = 14.0
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 POWER_STRAP_LAYERS = {"M8", "M9"}
-RAIL_LAYER = "M1"
+RAIL_LAYERS = {"M1", "M2"}
 SRAM_MASTER = "fakeram7_256x256"
 CLK_CHAINS = 15
 PCLK_CHAINS = 1
@@ -72,7 +72,7 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         settings[name] = value
-    for name in ("core_utilization", "core_aspect", "signal_layers", "clock_layers", "rail_layer",
+    for name in ("core_utilization", "core_aspect", "signal_layers", "clock_layers", "rail_layers",
                  "strap_width", "macro_halo", "supply_keepout", "tech_lef", "cell_lefs", "sram_lef",
                  "scan_chains_clk", "scan_chains_pclk", "async_inputs"):
         if name not in settings:
@@ -338,7 +338,8 @@ def check_srams(layout, srams, core, settings, report):
             if x0 - halo + 0.01 < x < x1 + halo - 0.01 and y0 - halo + 0.01 < y < y1 + halo - 0.01:
                 report.need(False, f"{name} ({master}) lies within the halo of {sram['name']}")
 
-    # supply via stacks below M8 beside pin edges
+    # supply via stacks below M8 beside pin edges, over the macro rows and
+    # channels; the band's rows keep their stacks
     inside = 0
     for via, x, y in layout["special_vias"]:
         levels = re.search(r"(?i)via(\d)_?(\d)", via)
@@ -346,7 +347,7 @@ def check_srams(layout, srams, core, settings, report):
             continue
         for sram in srams:
             x0, y0, x1, y1 = sram["box"]
-            if abs(x - sram["edge"]) < keepout and y0 - halo < y < y1 + halo:
+            if abs(x - sram["edge"]) < keepout and y0 < y < y1:
                 inside += 1
                 break
     report.need(inside == 0, f"{inside} supply vias below M8 stand within {keepout} um of an SRAM pin edge")
@@ -384,12 +385,13 @@ def check_layers(layout, settings, report):
                 f"settings: signal or clock layers {signal} reach beyond M1-M7")
     straps = set(tcl_dict(settings["strap_width"]))
     report.need(straps and straps <= POWER_STRAP_LAYERS, f"settings: power straps on {sorted(straps)}, not M8/M9")
-    report.need(settings["rail_layer"] == RAIL_LAYER, f"settings: rails on {settings['rail_layer']}")
+    rails = set(tcl_list(settings["rail_layers"]))
+    report.need(rails and rails <= RAIL_LAYERS, f"settings: rails on {sorted(rails)}, not M1/M2")
     for layer, shape, _ in layout["special_wires"]:
         if shape in ("STRIPE", "RING") and layer not in POWER_STRAP_LAYERS:
             report.need(False, f"supply strap or ring on {layer}")
             break
-        if shape == "FOLLOWPIN" and layer != RAIL_LAYER:
+        if shape == "FOLLOWPIN" and layer not in RAIL_LAYERS:
             report.need(False, f"supply rail on {layer}")
             break
 

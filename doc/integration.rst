@@ -128,9 +128,9 @@ exactly these points and no others.
 
 The feed points follow one rule. Every vertical M9 strap of a net has a
 feed point every 50 um along it, at 25, 75, 125, 175, 225 and 275 um above
-the core's lower edge. The straps alternate between VDD and VSS at a pitch
-of 10.8 um, with extra straps over the SRAM channels, so each net is fed
-about every 21.6 um across the block and every 50 um along it.
+the core's lower edge. Each net has an M9 strap every 5.4 um (VDD at
+5.4 + 5.4k um and VSS at 8.1 + 5.4k um from the core's west edge), so each
+net is fed every 5.4 um across the block and every 50 um along it.
 
 The points of the routed layout are generated from its DEF into the sign-off
 configuration's feed-point file, and sign-off checks that the committed list
@@ -145,38 +145,66 @@ budgeted at the top. Each SRAM macro is taken at the power of its view plus
 6. Hand-off views
 =================
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/hru/views/``, running synthesis, the layout flow and extraction as
-needed.
+``make views`` builds the hand-off views into ``build/hru/views/``, running
+synthesis and the layout flow first where their inputs have changed. Every
+view is taken from the routed database and the files written with it
+(``final.odb``, ``final.def``, ``final.gds`` and ``final.v``), so all of them
+describe the same layout. The views are written again only when the hash of
+an input in ``build/hru/views.inputs`` changes, as for the layout stages.
 
-The views are listed below.
+The files are listed below.
 
-===============  =========================  ========================================
-View             File                       Content
-===============  =========================  ========================================
-GDS              ``hru.gds``                routed layout merged with the kit's cell
-                                            and SRAM layouts
-LEF              ``hru.lef``                abstract with pins and obstructions on
-                                            M1 to M9
-Liberty, SS      ``hru_ss.lib``             timing model at SS, 0.63 V, 100 C,
-                                            maximum RC
-Liberty, FF      ``hru_ff.lib``             timing model at FF, 0.77 V, 0 C,
-                                            minimum RC
-Netlist          ``hru.v``                  final netlist with scan, clock tree and
-                                            SRAM instances
-SPEF             ``hru.spef``               parasitics of the routed layout (the kit
-                                            has one extraction set)
-SDC              ``hru_func.sdc``,          constraints of ``func`` and ``shift``
-                 ``hru_shift.sdc``
-===============  =========================  ========================================
+=================  =========================================================  ========================================
+File               Content                                                    Made by
+=================  =========================================================  ========================================
+``hru.gds``        routed layout with the kit's cell layouts. The kit has     copy of ``final.gds``, the GDS merge of
+                   no layout for ``fakeram7_256x256``, which stays an empty   ``final.def``
+                   cell.
+``hru.lef``        abstract of ``hru``: signal pins on their layers (M4 west  ``write_abstract_lef
+                   and east, M5 south), ``VDD`` and ``VSS`` pins on the M9    -bloat_occupied_layers``, then the
+                   straps, and obstructions over the whole block on M1 to M8  obstructions on M9 and on the implant
+                                                                              layers taken out
+``hru_ss.lib``     timing model at SS, 0.63 V, 100 C                          ``write_timing_model`` in a session with
+                                                                              the SS libraries only
+``hru_ff.lib``     timing model at FF, 0.77 V, 0 C                            ``write_timing_model`` in a session with
+                                                                              the FF libraries only
+``hru.v``          final netlist with scan, clock tree, fill and SRAM         copy of ``final.v``
+                   instances
+``hru_ss.spef``    parasitics of the routed layout                            ``extract_parasitics`` with the kit's
+                                                                              ``rcx_patterns.rules``
+``hru_ff.spef``    the same parasitics                                        copy of ``hru_ss.spef``
+``hru_func.sdc``   constraints of the ``func`` mode, with the port delays     resolved copy of the mode's sign-off
+                   resolved                                                   constraints
+``hru_shift.sdc``  constraints of the ``shift`` mode, with the port delays    resolved copy of the mode's sign-off
+                   resolved                                                   constraints
+=================  =========================================================  ========================================
 
 Each Liberty view is written in a session that loads only its own corner,
 because a session with several corners gives the fast view the slow
-clock-to-output and hides hold misses at the top. The views are written from
-the ``func`` constraints without a driving cell on the clock port, which would
-otherwise be counted into every arc. The SRAM macros have a typical-only
-timing view, so every figure in the block's views that passes through an
-SRAM is an estimate.
+clock-to-output and hides hold misses at the top. Each session reads the
+LVT, RVT and SLVT libraries of its corner, the SRAM's single view and the
+extracted parasitics. The constraints are a copy of the ``func`` constraints
+without the ``set_driving_cell`` lines, because the driving cell on the clock
+port would otherwise be counted into every arc. The models therefore hold the
+arcs of the ``func`` mode, in which ``scan_en`` and ``scan_mode`` are held at
+0 and have none, and give the block's clock insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk`` and ``pclk``. The SRAM macros have a
+typical-only timing view, so every figure in the block's views that passes
+through an SRAM is an estimate.
+
+The kit has one set of extraction rules, so ``hru_ss.spef`` and
+``hru_ff.spef`` hold the same parasitics. The top reads them with its SS and
+FF corners, which take the cell delays from their own libraries.
+
+The sign-off constraints count the port delays from the clock arrival at a
+reference pin, the register nearest the mean clock arrival, which a helper of
+the sign-off command finds on the layout. The handed-over copies need no
+helper. They count each port delay from the clock port, with the arrival at
+that register added for an input (subtracted for an output), the late arrival
+for ``-max`` and the early one for ``-min``. A comment at the top of each copy
+says so and lists the arrivals at SS and FF. The copy reads as SS unless the
+Tcl variable ``corner`` is set to ``fast`` before it is read. Everything else,
+the input driving cell included, is as in the source.
 
 7. Top-level constraints
 ========================

@@ -122,6 +122,67 @@ congestion: $(BUILD)/congestion.png
 flow:      gds
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+
+VIEWS_DIR       := $(BUILD)/views
+VIEWS_MODEL_SDC := $(BUILD)/views_model.sdc
+VIEWS_INPUTS    := $(BUILD)/final.odb flow/settings.tcl flow/views.tcl \
+                   constraints/hru_func.sdc constraints/hru_shift.sdc /opt/signoff/sdc.tcl
+VIEWS           := $(addprefix $(VIEWS_DIR)/,hru.gds hru.lef hru_ss.lib hru_ff.lib hru.v \
+                     hru_ss.spef hru_ff.spef hru_func.sdc hru_shift.sdc)
+
+$(BUILD)/views.inputs: $(VIEWS_INPUTS) FORCE
+	$(call stamp,$(VIEWS_INPUTS))
+
+# Runs one step of the views script in a session of its own.
+define view
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(2)
+	VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
+	    $(PNR) -exit flow/views.tcl > $(BUILD)/views_$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/views_$(1).log; rm -f $(2); exit 1; }
+	@for file in $(2); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+endef
+
+$(VIEWS_DIR)/hru.lef $(VIEWS_DIR)/hru_ss.spef &: $(BUILD)/views.inputs
+	$(call view,abstract,$(VIEWS_DIR)/hru.lef $(VIEWS_DIR)/hru_ss.spef)
+
+$(VIEWS_DIR)/hru_ff.spef: $(VIEWS_DIR)/hru_ss.spef
+	cp $< $@
+
+# The timing models take the functional constraints without the input
+# driving cell, which would otherwise be counted into every arc from the
+# clock port.
+$(VIEWS_MODEL_SDC): constraints/hru_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@! grep -q 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; exit 1; }
+
+$(VIEWS_DIR)/hru_ss.lib: $(BUILD)/views.inputs $(VIEWS_DIR)/hru_ss.spef $(VIEWS_MODEL_SDC)
+	$(call view,slow,$@)
+
+$(VIEWS_DIR)/hru_ff.lib: $(BUILD)/views.inputs $(VIEWS_DIR)/hru_ss.spef $(VIEWS_MODEL_SDC)
+	$(call view,fast,$@)
+
+$(VIEWS_DIR)/hru_func.sdc: $(BUILD)/views.inputs $(VIEWS_DIR)/hru_ss.spef
+	$(call view,func,$@)
+
+$(VIEWS_DIR)/hru_shift.sdc: $(BUILD)/views.inputs $(VIEWS_DIR)/hru_ss.spef
+	$(call view,shift,$@)
+
+$(VIEWS_DIR)/hru.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/hru.v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+# ===============================================================
 # Floorplan and scan check
 # ===============================================================
 
@@ -133,4 +194,4 @@ floorplan-check: $(PLACED_DEF)
 floorplan-check-test: $(PLACED_DEF)
 	python3 tests/floorplan/bad_pin_side.py
 
-.PHONY: floorplan pdn place cts route gds congestion flow floorplan-check floorplan-check-test
+.PHONY: floorplan pdn place cts route gds congestion flow views floorplan-check floorplan-check-test

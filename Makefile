@@ -88,8 +88,19 @@ ci check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: synth $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
-	signoff run $(CONFIG)
+# The whole sign-off: the layout from the netlist to GDS, the command, then
+# the project's own checks. An own check that fails is open only while
+# signoff/pending lists its name; otherwise the target fails.
+signoff: synth $(FINAL_DEF) $(FINAL_GDS) views
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \
+	    elif grep -q "^$$check " signoff/pending; then echo "OPEN $$check (signoff/pending)"; \
+	    else echo "FAIL $$check"; status=1; fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -44,7 +44,7 @@ module hru_reconstruct (
   logic [34:27] clk_math;
   logic [35:27] clk_hold;
   logic         clk_ctrl;
-  logic [3:0]   mode_out_s34;
+  logic [7:0]   mode_out_s34;
 
   assign valid_prev = {valid_pipe[34:27], valid_s26};
   assign mode_prev = {mode_pipe[33:27], mode_s26};
@@ -59,7 +59,7 @@ module hru_reconstruct (
     end else begin
       valid_pipe <= valid_prev;
       mode_pipe <= mode_prev[32:26];
-      mode_out_s34 <= {4{mode_prev[33]}};
+      mode_out_s34 <= {8{mode_prev[33]}};
     end
   end
 
@@ -284,38 +284,35 @@ module hru_reconstruct (
       blend_c_full_s34[c] = {20'(knee_c_high_s34[c]) * 20'(rebuilt_s34[c]), 4'd0} + 24'(blend_c_s34[c]);
   end
 
-  // Four copies of the s34 mode bit share the 56 output selects, to keep
-  // each copy within the fanout limit of mode registers.
-  always_ff @(posedge clk_hold[35]) begin
-    if (mode_out_s34[0]) begin
-      out_r_s35 <= blend_c_full_s34[0][21:8];
-    end else begin
-      out_r_s35 <= {2'b00, raw_s34[11:0]};
+  // Eight copies of the s34 mode bit share the 56 output selects, one for
+  // each half of a channel, to keep each copy within the fanout limit of
+  // mode registers.
+  logic [3:0][13:0] rebuilt_out_s34;
+  logic [3:0][13:0] raw_out_s34;
+  logic [3:0][13:0] out_s35;
+
+  assign rebuilt_out_s34[0] = blend_c_full_s34[0][21:8];
+  assign rebuilt_out_s34[1] = blend_c_full_s34[1][21:8];
+  assign rebuilt_out_s34[2] = blend_c_full_s34[2][21:8];
+  assign rebuilt_out_s34[3] = out_w_s34;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_out
+    assign raw_out_s34[channel] = {2'b00, raw_s34[12*channel +: 12]};
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      always_ff @(posedge clk_hold[35]) begin
+        if (mode_out_s34[2*channel + half]) begin
+          out_s35[channel][7*half +: 7] <= rebuilt_out_s34[channel][7*half +: 7];
+        end else begin
+          out_s35[channel][7*half +: 7] <= raw_out_s34[channel][7*half +: 7];
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk_hold[35]) begin
-    if (mode_out_s34[1]) begin
-      out_g_s35 <= blend_c_full_s34[1][21:8];
-    end else begin
-      out_g_s35 <= {2'b00, raw_s34[23:12]};
-    end
-  end
-
-  always_ff @(posedge clk_hold[35]) begin
-    if (mode_out_s34[2]) begin
-      out_b_s35 <= blend_c_full_s34[2][21:8];
-    end else begin
-      out_b_s35 <= {2'b00, raw_s34[35:24]};
-    end
-  end
-
-  always_ff @(posedge clk_hold[35]) begin
-    if (mode_out_s34[3]) begin
-      out_w_s35 <= out_w_s34;
-    end else begin
-      out_w_s35 <= {2'b00, raw_s34[47:36]};
-    end
-  end
+  assign out_r_s35 = out_s35[0];
+  assign out_g_s35 = out_s35[1];
+  assign out_b_s35 = out_s35[2];
+  assign out_w_s35 = out_s35[3];
 
 endmodule

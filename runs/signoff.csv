@@ -5,16 +5,16 @@ hru,bench_idle_end_ns,7623.82
 hru,bench_idle_start_ns,5523.82
 hru,bench_latency_cycles,36
 hru,bench_pixels_per_cycle,1.9964
-hru,cell_area_um2,16381.2
-hru,core_area_um2,66645.8
-hru,die_area_um2,67772.7
+hru,cell_area_um2,16158.7
+hru,core_area_um2,66755
+hru,die_area_um2,67882.8
 hru,excepted_endpoints,528
 hru,exceptions,14
-hru,hold_slack_ns,0.007347
+hru,hold_slack_ns,0.008118
 hru,max_delays_ns,3.209
 hru,period_ns,0.709
-hru,power_mw,112.626
-hru,setup_slack_ns,0.020534
-hru,synth_cells,90605
-hru,timed_endpoints,82353
-hru,wire_length_um,864452
+hru,power_mw,110.702
+hru,setup_slack_ns,0.018844
+hru,synth_cells,91030
+hru,timed_endpoints,82385
+hru,wire_length_um,856407

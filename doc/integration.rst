@@ -197,9 +197,9 @@ The kit has one set of extraction rules, so ``hru_ss.spef`` and
 FF corners, which take the cell delays from their own libraries.
 
 The sign-off constraints count the port delays from the clock arrival at a
-reference pin, the register nearest the mean clock arrival, which a helper of
-the sign-off command finds on the layout. The handed-over copies need no
-helper. They count each port delay from the clock port, with the arrival at
+reference pin, the register nearest the mean clock arrival, which a procedure
+of the sign-off command finds on the layout. The handed-over copies need no
+such procedure. They count each port delay from the clock port, with the arrival at
 that register added for an input (subtracted for an output), the late arrival
 for ``-max`` and the early one for ``-min``. A comment at the top of each copy
 says so and lists the arrivals at SS and FF. The copy reads as SS unless the

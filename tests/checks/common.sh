@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# common.sh    Helpers of the check tests
+# common.sh    Common functions of the check tests
 # ---------------------------------------------------------------
 
 set -u

@@ -72,3 +72,8 @@ min = 1.986
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# outline at 62% starting utilization, height 1.25 x width, on the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 67900

@@ -23,19 +23,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core outline
 # ===============================================================
 
-# The core is sized from the synthesized instance area, SRAMs
-# included, over the starting utilization.
+# The outline is fixed. The utilization of this netlist is reported
+# against it.
 set instance_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area   [expr {$instance_area / $core_utilization}]
-set core_width  [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set row_count   [expr {round($core_aspect * $core_width / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-puts [format "floorplan: instance area %.1f um2, core %.3f x %.3f um, %d rows" \
-        $instance_area $core_width $core_height $row_count]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "floorplan: instance area %.1f um2, core %.3f x %.3f um, %d rows, utilization %.4f" \
+        $instance_area $core_width $core_height $core_rows \
+        [expr {$instance_area / ($core_width * $core_height)}]]
 
 set core_left   $core_margin
 set core_bottom $core_margin

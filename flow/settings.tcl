@@ -41,6 +41,11 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
 set core_utilization  0.62
 set core_aspect       1.25
+
+# The outline was sized once, at RTL freeze, from the frozen netlist
+# (41,385.7 um2 of instances over 0.62, aspect 1.25). Later netlists keep it.
+set core_width        231.066
+set core_rows         1070
 set core_margin       1.08
 set site_name         asap7sc7p5t
 set site_width        0.054

@@ -208,7 +208,8 @@ module hru_window_acc
   logic [119:0]  center_s06;
 
   logic          complete_s07;
-  window_pair_t  window_s07 [2];
+  window_t       partial_s07 [2];
+  logic [$bits(window_t)-6:0] carry_s07 [2];
   logic [119:0]  center_s07;
 
   window_t       window_s08 [2];
@@ -358,19 +359,19 @@ module hru_window_acc
   assign reduced_s06[1] = reduce_six(older_s06[1], widen_pair(column_s06[0]), widen_pair(column_s06[1]));
 
   // The pixel count is added up here, where the stage has time to spare,
-  // and leaves with a zero carry word.
+  // so the carry word is kept without a count field.
   always_ff @(posedge clk_s07) begin
     for (int lane = 0; lane < 2; lane++) begin
-      window_s07[lane]      <= reduced_s06[lane];
-      window_s07[lane][0].n <= reduced_s06[lane][0].n + reduced_s06[lane][1].n;
-      window_s07[lane][1].n <= '0;
+      partial_s07[lane]   <= reduced_s06[lane][0];
+      partial_s07[lane].n <= reduced_s06[lane][0].n + reduced_s06[lane][1].n;
+      carry_s07[lane]     <= reduced_s06[lane][1][$bits(window_t)-6:0];
     end
     center_s07 <= center_s06;
   end
 
   always_ff @(posedge clk_s08) begin
     for (int lane = 0; lane < 2; lane++) begin
-      window_s08[lane] <= window_add(window_s07[lane][0], window_s07[lane][1]);
+      window_s08[lane] <= window_add(partial_s07[lane], window_t'({5'd0, carry_s07[lane]}));
     end
     center_s08 <= center_s07;
   end

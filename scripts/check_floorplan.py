@@ -72,7 +72,7 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         settings[name] = value
-    for name in ("core_utilization", "core_aspect", "signal_layers", "clock_layers", "rail_layers",
+    for name in ("core_utilization", "core_aspect", "core_width", "core_rows", "signal_layers", "clock_layers", "rail_layers",
                  "strap_width", "macro_halo", "supply_keepout", "tech_lef", "cell_lefs", "sram_lef",
                  "scan_chains_clk", "scan_chains_pclk", "async_inputs"):
         if name not in settings:
@@ -277,6 +277,11 @@ def check_outline(layout, settings, synth_area, report):
                 f"utilization from the synthesized area is {utilization:.4f}, target {UTILIZATION}")
     report.need(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                 f"core aspect is {aspect:.4f}, target {ASPECT}")
+    fixed_width = float(settings["core_width"])
+    fixed_height = int(settings["core_rows"]) * 0.27
+    report.need(abs(right - left - fixed_width) < 1e-3 and abs(top - bottom - fixed_height) < 1e-3,
+                f"core {right - left:.3f} x {top - bottom:.3f} um is not the fixed outline "
+                f"{fixed_width:.3f} x {fixed_height:.3f} um")
     return (left, bottom, right, top)
 
 

@@ -97,6 +97,14 @@ $(BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl flow/settings.tcl
 	    $(PICTURE) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture was written"; exit 1; }
 
+# The README's picture: placed cells coloured by unit, macros, pins and
+# the upper routing layers, without the power straps.
+PICTURE_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef)
+
+$(BUILD)/layout.png: $(FINAL_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(FINAL_DEF) $(PICTURE_LEFS) --png $@
+
 # Congestion of the last global route drawn over the placed design
 $(BUILD)/congestion.png: $(FINAL_DEF) scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py --def $(PLACED_DEF) --report $(BUILD)/congestion.rpt --png $@
@@ -117,7 +125,7 @@ pdn:       $(BUILD)/2_pdn.odb
 place:     $(BUILD)/3_place.odb $(BUILD)/placed.png
 cts:       $(BUILD)/4_cts.odb
 route:     $(FINAL_DEF)
-gds:       $(FINAL_GDS) $(BUILD)/final.png $(BUILD)/hru_feeds.toml
+gds:       $(FINAL_GDS) $(BUILD)/final.png $(BUILD)/layout.png $(BUILD)/hru_feeds.toml
 congestion: $(BUILD)/congestion.png
 flow:      gds
 

@@ -14,11 +14,12 @@ EQUIV := eqcheck
 SYNTH_SDC := constraints/hru_func.sdc
 
 # The stamp holds the hashes of every input, and is rewritten only when one
-# of them changes, so synthesis follows content and not file dates.
+# of them changes, so synthesis follows content and not file dates. Each
+# make process writes its new stamp under a name of its own.
 $(BUILD)/synth.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; sha256sum $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { $(SYNTH) --version; sha256sum $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@rm -f $@

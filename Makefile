@@ -73,20 +73,36 @@ OWN_CHECKS := floorplan-check reset-sim scan-sim
 -include scripts/checks.mk
 
 CI_STEPS := mutants coverage synth flow equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test
+CI_DIR   := build/ci
+CI_JOBS  ?= 4
 
-# Each step runs even when an earlier one fails, and the last line counts them.
+# Steps run side by side where they are independent. A step whose inputs
+# come from a step that failed is not run, and counts as failed.
+CI_NEEDS_flow := synth
+$(foreach step,equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test, \
+  $(eval CI_NEEDS_$(step) := flow))
+
+# Each step writes its own log and result, so that the console shows each
+# log whole once the step ends, and the last line counts them.
 ci check:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "PASS $$step"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$step"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
+	@passed=$$(grep -lx PASS $(CI_DIR)/*.result 2> /dev/null | wc -l); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	for step in $(CI_STEPS); do grep -qx PASS $(CI_DIR)/$$step.result 2> /dev/null || echo "FAIL $$step"; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-step-%: FORCE
+	@start=$$(date +%s); blocked=""; \
+	for need in $(CI_NEEDS_$*); do grep -qx PASS $(CI_DIR)/$$need.result 2> /dev/null || blocked="$$blocked $$need"; done; \
+	if [ -n "$$blocked" ]; then echo "not run, since it needs:$$blocked" > $(CI_DIR)/$*.log; echo FAIL > $(CI_DIR)/$*.result; \
+	elif $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then echo PASS > $(CI_DIR)/$*.result; \
+	else echo FAIL > $(CI_DIR)/$*.result; fi; \
+	echo "=== $* ($$(( $$(date +%s) - start )) s)"; cat $(CI_DIR)/$*.log; echo "$$(cat $(CI_DIR)/$*.result) $*"
+
+$(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(addprefix ci-step-,$(CI_NEEDS_$(step))))))
 
 # The whole sign-off: the layout from the netlist to GDS, the command, then
 # the project's own checks. An own check that fails is open only while

@@ -25,11 +25,12 @@ EQUIV_SCAN    ?= 1
 
 # Each stamp holds the hashes of a stage's inputs and is rewritten only
 # when one of them changes, so a stage runs again only when its own
-# inputs or an earlier stage's database changed.
+# inputs or an earlier stage's database changed. The new stamp has a name
+# of its own in each make process, since CI runs several side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(PNR) -version; echo "threads $(NUM_THREADS)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { $(PNR) -version; echo "threads $(NUM_THREADS)"; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 # Runs one stage script and leaves no database behind when it fails.

@@ -19,6 +19,9 @@ The documents of the block are listed below in reading order.
    * - Leopon-HRU Integration Notes
      - What the SoC must provide and constrain at the top, power feed points
        and hand-off views.
+   * - Leopon-HRU Per-Stage Slack Table
+     - Worst setup and hold slack of every pipeline stage on the signed-off
+       layout, generated from it.
    * - Leopon-HRU Design Review
      - Faults found in the plan, their fixes and the tests and runs that
        cover them.

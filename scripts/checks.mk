@@ -35,6 +35,16 @@ endef
 stage-slack:
 	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) STAGE_TABLE=$(BUILD)/stage_slack.txt,stage-slack)
 
+# The stage table of the documents: setup at SS and hold at FF, each corner
+# in a session of its own, from the layout that CHECK_DB names.
+STAGE_LAYOUT ?= the routed layout of commit $(shell git rev-parse --short HEAD)
+
+stage-table:
+	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) CHECK_CORNERS=SS STAGE_CHECK=setup STAGE_TABLE=$(CHECK_DIR)/stage_setup.txt STAGE_LIST=$(CHECK_DIR)/stage_setup.tsv,stage-table-setup)
+	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) CHECK_CORNERS=FF STAGE_CHECK=hold STAGE_TABLE=$(CHECK_DIR)/stage_hold.txt STAGE_LIST=$(CHECK_DIR)/stage_hold.tsv,stage-table-hold)
+	python3 scripts/stage_table.py --setup $(CHECK_DIR)/stage_setup.tsv --hold $(CHECK_DIR)/stage_hold.tsv \
+	    --layout "$(STAGE_LAYOUT)" --output doc/stage_table.rst
+
 fanout:
 	$(call run_check,scripts/fanout.tcl,CHECK_DB=$(CHECK_DB),fanout)
 
@@ -106,4 +116,4 @@ checks-test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: stage-slack fanout vt-share idle-power clock-report checks-test
+.PHONY: stage-slack stage-table fanout vt-share idle-power clock-report checks-test

@@ -1,11 +1,21 @@
 # ---------------------------------------------------------------
-# stage_slack.tcl    Worst setup slack of each pipeline stage
+# stage_slack.tcl    Worst slack of each pipeline stage
 # ---------------------------------------------------------------
 
 set ::env(CHECK_NAME) stage-slack
 source scripts/load_layout.tcl
 
 set table_file [expr {[info exists ::env(STAGE_TABLE)] ? $::env(STAGE_TABLE) : "$build_dir/stage_slack.txt"}]
+set list_file  [expr {[info exists ::env(STAGE_LIST)] ? $::env(STAGE_LIST) : ""}]
+
+# Setup is the balance check. Hold, at the corner loaded, only lists the
+# worst path of each stage for the stage table.
+set check [expr {[info exists ::env(STAGE_CHECK)] ? $::env(STAGE_CHECK) : "setup"}]
+if {$check ni {setup hold}} {
+  check_fail stage-slack "STAGE_CHECK is $check, not setup or hold"
+}
+set slack_property [expr {$check eq "setup" ? "slack_max" : "slack_min"}]
+set path_delay     [expr {$check eq "setup" ? "max" : "min"}]
 set balance_ps 70.0
 set first_stage 2
 set last_stage 35
@@ -21,6 +31,11 @@ if {[get_property [get_clocks clk] period] != 709.0} {
 # Each register takes the stage of the last sNN in its name. Line-store
 # registers of s02 to s04 and the SRAM pins time the macros, and s01 and
 # s36 time the ports, so they are listed but not held to the balance.
+set apb_pins {}
+foreach pin [all_registers -clock pclk -data_pins] {
+  dict set apb_pins [get_full_name $pin] 1
+}
+
 set unconstrained 0
 set count {}
 set worst {}
@@ -37,6 +52,10 @@ foreach pin [all_registers -data_pins] {
     set group "clock gate enables"
   } elseif {$port ne "D"} {
     continue
+  } elseif {[dict exists $apb_pins [get_full_name $pin]]} {
+    set group "APB (pclk)"
+  } elseif {[string match u_config.* $name]} {
+    set group "settings (clk)"
   } elseif {![regexp {.*(?:^|[._])s([0-9][0-9])(?![0-9])} [regsub {\$.*$} $name ""] -> stage]} {
     set group "control"
   } else {
@@ -52,7 +71,7 @@ foreach pin [all_registers -data_pins] {
     }
   }
 
-  set slack [get_property $pin slack_max]
+  set slack [get_property $pin $slack_property]
   if {$slack eq "" || abs($slack) > 1e6} {
     incr unconstrained
     dict incr open $group
@@ -94,14 +113,29 @@ foreach group $datapath {
 }
 
 # ===============================================================
+# Start of each worst path
+# ===============================================================
+
+set start {}
+foreach group [dict keys $worst] {
+  set endpoint [lindex [dict get $worst $group] 1]
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay $path_delay] 0]
+  if {$path eq ""} {
+    check_fail stage-slack "no $check path reaches $endpoint"
+  }
+  dict set start $group [get_full_name [get_property $path startpoint]]
+}
+
+# ===============================================================
 # Table
 # ===============================================================
 
 set lines {}
-lappend lines "Worst setup slack by pipeline stage, clk at SS, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clock"
+lappend lines "Worst $check slack by pipeline stage, clk at $corners, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clock"
 lappend lines "Layout $check_db, parasitics $parasitics"
 lappend lines ""
 lappend lines [format "%-20s  %-10s  %9s  %10s  %10s  %s" Stage Class Endpoints "Slack (ps)" "Above (ps)" "Worst endpoint"]
+set listed {}
 foreach group [lsort [dict keys $worst]] {
   set class aside
   set above ""
@@ -111,6 +145,7 @@ foreach group [lsort [dict keys $worst]] {
   }
   lassign [dict get $worst $group] slack endpoint
   lappend lines [format "%-20s  %-10s  %9d  %10.1f  %10s  %s" $group $class [dict get $count $group] $slack $above $endpoint]
+  lappend listed [join [list $group $class [dict get $count $group] [format %.1f $slack] [dict get $start $group] $endpoint] \t]
 }
 lappend lines ""
 lappend lines "Unconstrained register data pins: $unconstrained"
@@ -126,9 +161,25 @@ close $handle
 puts [join $lines \n]
 puts "wrote $table_file"
 
+# tab-separated list for the stage table of the documents
+if {$list_file ne ""} {
+  file mkdir [file dirname $list_file]
+  set handle [open $list_file w]
+  puts $handle "# $check at $corners, layout $check_db, parasitics $parasitics"
+  puts $handle [join $listed \n]
+  close $handle
+  puts "wrote $list_file"
+}
+
 # ===============================================================
 # Figures and verdict
 # ===============================================================
+
+if {$check eq "hold"} {
+  puts [format "FIGURE stage_hold_worst_ps %.1f" [tcl::mathfunc::min {*}[lmap group [dict keys $worst] { lindex [dict get $worst $group] 0 }]]]
+  puts "PASS stage-slack: hold listed for [dict size $worst] groups at $corners"
+  exit 0
+}
 
 foreach group $datapath {
   puts [format "FIGURE stage_slack_%s_ps %.1f" $group [lindex [dict get $worst $group] 0]]

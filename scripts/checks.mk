@@ -73,7 +73,11 @@ $(POWER_DIR)/netlist.v: $(POWER_DIR)/layout.odb scripts/write_netlist.tcl
 $(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%.saif $(POWER_DIR)/netlist.v scripts/saif_pins.py
 	python3 scripts/saif_pins.py --netlist $(POWER_DIR)/netlist.v --saif $< --scope $(BENCH_TOP)/dut --output $@
 
-POWER_ENV := CHECK_DB=$(POWER_DIR)/layout.odb CHECK_CORNERS=TT FULL_SAIF=$(POWER_DIR)/full_pins.saif \
+# Power is judged at the typical corner (specification, section 8.2).
+# POWER_CORNER=SS gives the slow corner's figures as well.
+POWER_CORNER ?= TT
+
+POWER_ENV := CHECK_DB=$(POWER_DIR)/layout.odb CHECK_CORNERS=$(POWER_CORNER) FULL_SAIF=$(POWER_DIR)/full_pins.saif \
              IDLE_SAIF=$(POWER_DIR)/idle_pins.saif WORKLOAD_LOG=$(POWER_DIR)/workload.log
 
 idle-power: $(POWER_DIR)/full_pins.saif $(POWER_DIR)/idle_pins.saif

@@ -80,7 +80,7 @@ set idle [window_power idle $::env(IDLE_SAIF)]
 # ===============================================================
 
 puts ""
-puts "Power at TT from the workload run on the netlist of $check_db"
+puts "Power at $corners from the workload run on the netlist of $check_db"
 puts [format "Full load  %.3f to %.3f ns" $window(full_start_ns) $window(full_end_ns)]
 puts [format "Idle       %.3f to %.3f ns (blanking, clock running)" $window(idle_start_ns) $window(idle_end_ns)]
 puts ""

@@ -12,9 +12,9 @@ of the two ISP pipes holds one instance. The instances share nothing and can
 be clocked from the same core clock.
 
 The block's outline follows the floorplan rule of the Leopon-HRU Highlight
-Recovery Unit specification, section 7.1. The starting estimate is a core of
-221.238 x 276.48 um inside a die of 223.398 x 278.64 um, and the routed
-layout gives the final size. The block uses every routing layer from M1 to
+Recovery Unit specification, section 7.1, and was fixed at RTL freeze. The
+die is 233.226 x 291.060 um (67,883 um2), with a core of 231.066 x 288.900 um
+that starts 1.08 um inside each edge. The block uses every routing layer from M1 to
 M9 (signals to M7, power straps on M8 and M9), so the top routes nothing over
 it.
 
@@ -56,9 +56,24 @@ Each reset can be asserted alone, in any cycle, with both clocks running.
 * Both together reset the whole block, and the core loads the default
   settings when both have ended.
 
-The exact behaviour of each reset and each reset's minimum length are given
-in the Leopon-HRU Interface Specification, sections 6.1 to 6.5. The SoC reset
-controller must hold each reset input low for at least that length.
+The SoC reset controller must hold each reset input low for at least the
+length below, with both clocks running. The lengths are derived in the
+Leopon-HRU Interface Specification, section 6.5, which also gives the exact
+behaviour of each reset.
+
+===========  ===================  ========================================
+Reset        Minimum low time     Cycles
+===========  ===================  ========================================
+``rst_n``    45.4 ns              64 ``clk`` cycles
+``presetn``  60.0 ns              6 ``pclk`` cycles
+===========  ===================  ========================================
+
+The two resets need no order. They can be asserted and released in either
+order or together. At power-up both are held low until both clocks run and
+the lengths above have passed. The core then loads the default settings once
+both have been released, and ``PENDING`` reads 1 until it has. Software that
+polls ``PENDING`` after a reset waits 6 ``pclk`` cycles after the later of
+the two releases before its first read.
 
 3. Sideband
 ===========
@@ -102,21 +117,32 @@ centered on the logic band. APB, clocks, resets and scan are on the south
 edge. The positions are given in the Leopon-HRU Highlight Recovery Unit
 specification, section 7.5.
 
-The pins are grouped by edge as below.
+The pins are grouped by edge as below. Positions are the pin centers along
+the edge, in um from the die's lower left corner (y on the west and east
+edges, x on the south edge), on a pitch of 0.384 um. They come from the
+floorplan script and are the same in every layout of the fixed outline.
 
-=====  =============================================  =====  =====
-Edge   Ports                                          Count  Layer
-=====  =============================================  =====  =====
-West   ``in_*`` (``in_ready`` included)               101    M4
-East   ``out_*`` (``out_ready`` included)             117    M4
-South  ``clk``, ``pclk``, ``rst_n``, ``presetn``      4      M5
-South  ``apb_*``                                      81     M5
-South  ``scan_en``, ``scan_mode``, ``scan_in``,       34     M5
-       ``scan_out``
-=====  =============================================  =====  =====
+=====  ================================================  =====  =====  ===================
+Edge   Ports, in order along the edge                    Count  Layer  Position (um)
+=====  ================================================  =====  =====  ===================
+West   ``in_valid``, ``in_sof``, ``in_eol``, ``in_eof``  4      M4     126.156 to 127.692
+West   ``in_r[11:0]`` of both lanes (24 bits)            24     M4     128.076 to 136.908
+West   ``in_ready``                                      1      M4     137.292
+West   ``in_g``, ``in_b``, ``in_w`` (24 bits each)       72     M4     137.676 to 164.940
+East   ``out_valid``, ``out_sof``, ``out_eol``,          4      M4     123.084 to 124.620
+       ``out_eof``
+East   ``out_r[13:0]`` of both lanes (28 bits)           28     M4     125.004 to 135.372
+East   ``out_ready``                                     1      M4     135.756
+East   ``out_g``, ``out_b``, ``out_w`` (28 bits each)    84     M4     136.140 to 168.012
+South  ``scan_en``, ``scan_mode``                        2      M5     79.884 to 80.268
+South  ``scan_in[15:0]``, ``scan_out[15:0]``             32     M5     80.652 to 92.556
+South  ``clk``                                           1      M5     99.948
+South  ``rst_n``, ``pclk``, ``presetn``                  3      M5     106.908 to 107.676
+South  ``apb_*``                                         81     M5     108.060 to 138.780
+=====  ================================================  =====  =====  ===================
 
 ``clk`` enters at the south end of the channel between SRAM columns 1 and 2,
-about 94 um from the core's west edge. The top must bring it to that pin.
+98.9 um from the core's west edge. The top must bring it to that pin.
 
 5. Power feed points
 ====================
@@ -142,7 +168,35 @@ The drop of the SoC grid up to these points comes on top of it and must be
 budgeted at the top. Each SRAM macro is taken at the power of its view plus
 3 mW.
 
-6. Hand-off views
+6. Settings from software
+=========================
+
+Software sees the settings as a register file behind a commit. The core
+never uses the register file directly. It uses a copy that it loads between
+frames, so a frame is always processed with one set of settings. A change
+runs as follows:
+
+1. Write ``CTRL``, ``WIDTH``, ``WEIGHT``, ``THRESH_RG``, ``THRESH_BW`` and
+   ``KNEE`` in any order. A write to ``WIDTH`` of an odd value, or of one
+   outside 2 to 1024, ends with ``apb_slverr`` and changes nothing.
+2. Write 1 to ``COMMIT``. ``PENDING`` reads 1 from the edge that completes
+   the write.
+3. Poll ``COMMIT`` until ``PENDING`` reads 0. The core loads the settings at
+   the first frame boundary after the flush of the frame in progress, with
+   ``in_ready`` low until the load is done.
+4. Start the frame that needs the new settings only after ``PENDING`` reads
+   0. A frame whose ``in_sof`` pair was taken before the load runs with the
+   old settings.
+
+A second ``COMMIT`` write while ``PENDING`` is 1 ends with ``apb_slverr`` and
+is ignored. Writes to the register file while ``PENDING`` is 1 are kept and
+go to the core with the next commit. After a core reset the core loads the
+last committed settings by itself, and ``PENDING`` reads 1 until it has. After
+an APB reset alone a commit that the core had not loaded is lost, and
+software must write the settings and commit again. The bounds on each step
+are given in the Leopon-HRU Interface Specification, section 4.4.
+
+7. Hand-off views
 =================
 
 ``make views`` builds the hand-off views into ``build/hru/views/``, running
@@ -206,7 +260,7 @@ says so and lists the arrivals at SS and FF. The copy reads as SS unless the
 Tcl variable ``corner`` is set to ``fast`` before it is read. Everything else,
 the input driving cell included, is as in the source.
 
-7. Top-level constraints
+8. Top-level constraints
 ========================
 
 The integrator must keep the top within the budgets below, which are the

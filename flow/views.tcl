@@ -14,50 +14,101 @@ read_db $build_dir/final.odb
 # Abstract and parasitics
 # ===============================================================
 
-# Every layer that the block uses is blocked over the whole die, so the
-# top can route nothing across it. The obstructions on M9 and on the
-# implant layers are taken out again, because the one on M9 covers the
-# supply pins and the implants are no concern of the top's router. M8
-# keeps its obstruction, since its straps are no pins.
-set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8}
-
 if {$step eq "abstract"} {
-  set full_lef $build_dir/views_abstract.lef
-  write_abstract_lef -bloat_occupied_layers $full_lef
-
-  set file [open $full_lef]
-  set lines [split [read -nonewline $file] \n]
-  close $file
-  set kept {}
-  set blocked {}
-  set section ""
-  set layer ""
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set section obstruction
-    } elseif {$section eq "obstruction" && [regexp {^\s*END\s*$} $line]} {
-      set section ""
-    } elseif {$section eq "obstruction" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-      if {$layer ni $obstruction_layers} {
-        continue
-      }
-      lappend blocked $layer
-    } elseif {$section eq "obstruction" && $layer ni $obstruction_layers} {
-      continue
-    }
-    lappend kept $line
-  }
-  if {[lsort $blocked] ne [lsort $obstruction_layers]} {
-    error "views: the abstract blocks [lsort $blocked], not $obstruction_layers"
-  }
-  set file [open $views_dir/hru.lef w]
-  puts $file [join $kept \n]
-  close $file
-
   # The kit has one set of extraction rules, so one SPEF serves SS and FF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views_dir/hru_ss.spef
+
+  # Signal layers are blocked over the whole die, so the top routes nothing
+  # across the block. M8 and M9 hold only the supply. Their straps and
+  # fingers become the supply pins, and M8 is blocked in columns over the
+  # via stacks that land on it under the M9 straps.
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set finger_layer [$tech findLayer M8]
+  set unit  [$block getDbUnitsPerMicron]
+
+  # M8 fingers joined to the supply pins
+  set landings {}
+  foreach name [list $power_net $ground_net] {
+    set net  [$block findNet $name]
+    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+    set fingers 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          foreach shape [$sbox getViaBoxes] {
+            if {[$shape getTechLayer] eq $finger_layer} {
+              lappend landings [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+            }
+          }
+        } elseif {[$sbox getTechLayer] eq $finger_layer} {
+          if {[$sbox getWireShapeType] eq "STRIPE"} {
+            odb::dbBox_create $bpin $finger_layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+            incr fingers
+          } else {
+            lappend landings [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+          }
+        }
+      }
+    }
+    if {$fingers == 0} {
+      error "views: $name has no strap on M8"
+    }
+    puts "views: $name pins take $fingers M8 fingers"
+  }
+
+  # M8 columns over the via stacks, one for each run of overlapping x
+  set columns {}
+  foreach box [lsort -integer -index 0 $landings] {
+    lassign $box x0 x1 y0 y1
+    if {[llength $columns] && $x0 <= [lindex $columns end 1]} {
+      lassign [lindex $columns end] cx0 cx1 cy0 cy1
+      lset columns end [list $cx0 [expr {max($cx1, $x1)}] [expr {min($cy0, $y0)}] [expr {max($cy1, $y1)}]]
+    } else {
+      lappend columns $box
+    }
+  }
+  puts "views: [llength $landings] M8 landings in [llength $columns] columns"
+
+  set full_lef $build_dir/views_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $full_lef
+
+  set signal_obstructions {M1 M2 M3 M4 M5 M6 M7}
+  set die [$block getDieArea]
+  set microns [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {double($value) / $unit}
+  }]
+  set obstruction [list "  OBS"]
+  foreach layer $signal_obstructions {
+    lappend obstruction "    LAYER $layer ;" "      RECT  $microns ;"
+  }
+  lappend obstruction "    LAYER M8 ;"
+  foreach column $columns {
+    lassign $column x0 x1 y0 y1
+    lappend obstruction [format "      RECT  %s %s %s %s ;" \
+      [expr {double($x0) / $unit}] [expr {double($y0) / $unit}] \
+      [expr {double($x1) / $unit}] [expr {double($y1) / $unit}]]
+  }
+  lappend obstruction "  END"
+
+  # The written obstructions are replaced by the ones above.
+  set file [open $full_lef]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set start [lsearch -regexp $lines {^\s*OBS\s*$}]
+  set end   [lsearch -regexp -start $start $lines {^\s*END\s*$}]
+  if {$start < 0 || $end < 0} {
+    error "views: $full_lef has no obstruction section"
+  }
+  set lines [lreplace $lines $start $end {*}$obstruction]
+  set lines [linsert $lines 1 "# Generated by flow/views.tcl from the routed layout of $design."]
+
+  set file [open $views_dir/hru.lef w]
+  puts $file [join $lines \n]
+  close $file
+
   exit
 }
 
@@ -86,7 +137,30 @@ if {$step in {slow fast}} {
   set tag [dict get {slow ss fast ff} $step]
   report_worst_slack -max
   report_worst_slack -min
-  write_timing_model -corner $step -library_name hru_$tag -cell_name hru $views_dir/hru_$tag.lib
+  set insertion [lmap clock {clk pclk} {format "%s %.1f ps" $clock [mean_clock_arrival $clock]}]
+  puts "views: mean register arrival, [join $insertion {, }]"
+  set library $views_dir/hru_$tag.lib
+  write_timing_model -corner $step -library_name hru_$tag -cell_name hru $library
+
+  # The comment gives the source, the clock insertion delays and the arcs'
+  # derates. The clock-to-output arcs come without the mode's derates
+  # (runs/views_01), so the top derates them as any other cell's.
+  set condition [dict get {slow "SS, 0.63 V, 100 C" fast "FF, 0.77 V, 0 C"} $step]
+  set comment [join [list \
+    "Generated by flow/views.tcl with write_timing_model from the routed layout of $design" \
+    "and its extracted parasitics, $condition, func mode." \
+    "Clock insertion delay from the pin to the registers, mean: [join $insertion {, }];" \
+    "min_clock_tree_path and max_clock_tree_path give its range." \
+    "Setup and hold arcs hold the mode's derates, and clock-to-output arcs are written without them."]]
+  set file [open $library]
+  set text [read $file]
+  close $file
+  if {![regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text]} {
+    error "views: $library has no comment attribute"
+  }
+  set file [open $library w]
+  puts -nonewline $file $text
+  close $file
   exit
 }
 
@@ -120,14 +194,33 @@ foreach clock {clk pclk} {
 }
 puts "views: clock arrival in ps, $arrivals"
 
+set insertion {}
+foreach corner {slow fast} {
+  foreach clock {clk pclk} {
+    dict set insertion $corner $clock [mean_clock_arrival $clock $corner]
+  }
+}
+
 set file [open $source_sdc]
 set lines [split [read -nonewline $file] \n]
 close $file
 
+# The routed netlist has its clock tree, so the copy propagates the clocks
+# without the source's condition.
 set clock_of {}
 set resolved {}
 set delays 0
+set skipping 0
 foreach line $lines {
+  if {$skipping} {
+    set skipping [expr {![regexp {^\}} $line]}]
+    continue
+  }
+  if {[regexp {^if \{.*::clock_tree_built} $line]} {
+    lappend resolved "set_propagated_clock \[all_clocks\]"
+    set skipping 1
+    continue
+  }
   if {[regexp {^source /opt/signoff/sdc\.tcl} $line]} {
     lappend resolved "set arrival_corner \[expr {\[info exists ::corner\] ? \$::corner : \"slow\"}\]"
     lappend resolved "set clock_arrival \[dict get {$arrivals} \$arrival_corner\]"
@@ -156,18 +249,30 @@ if {$delays == 0} {
   error "views: $source_sdc has no port delay on the mean clock arrival"
 }
 
+set table [list [format "#   %-6s %-6s %8s %8s %8s" Corner Clock Mean Early Late]]
+foreach corner {slow fast} {
+  foreach clock {clk pclk} {
+    lappend table [format "#   %-6s %-6s %8.1f %8.1f %8.1f" \
+      [dict get {slow SS fast FF} $corner] $clock [dict get $insertion $corner $clock] \
+      [dict get $arrivals $corner $clock early] [dict get $arrivals $corner $clock late]]
+  }
+}
 set banner [lrange $resolved 0 2]
 set header [list \
   "" \
   "# Generated by flow/views.tcl from $source_sdc, which stays the source." \
-  "# There, port delays count from the clock at a reference pin, the register" \
-  "# nearest the mean clock arrival, which the sign-off procedure picks. Here" \
-  "# they count from the clock port, with that register's arrival on the" \
-  "# routed layout added (subtracted for outputs), late for -max and early" \
-  "# for -min. Arrivals in ps:" \
-  {*}[lmap {corner clocks} $arrivals {format "#   %s %s" $corner $clocks}] \
-  "# Set ::corner to fast before reading the file for FF. It reads as SS" \
-  "# otherwise."]
+  "#" \
+  "# Clock insertion delay of the routed layout, from the clock port to the" \
+  "# registers, in ps. The mean is over all registers. Early and late are" \
+  "# the arrivals at the reference register, the one nearest the mean:" \
+  "#" \
+  {*}$table \
+  "#" \
+  "# The source counts port delays from the clock at the reference register," \
+  "# which the sign-off procedure picks. Here they count from the clock port," \
+  "# with that register's arrival added (subtracted for outputs), late for" \
+  "# -max and early for -min. Set ::corner to fast before reading the file" \
+  "# for FF. It reads as SS otherwise."]
 set file [open $views_dir/hru_$step.sdc w]
 puts $file [join [concat $banner $header [lrange $resolved 3 end]] \n]
 close $file

@@ -199,66 +199,110 @@ are given in the Leopon-HRU Interface Specification, section 4.4.
 7. Hand-off views
 =================
 
+7.1 Files
+---------
+
 ``make views`` builds the hand-off views into ``build/hru/views/``, running
 synthesis and the layout flow first where their inputs have changed. Every
 view is taken from the routed database and the files written with it
 (``final.odb``, ``final.def``, ``final.gds`` and ``final.v``), so all of them
 describe the same layout. The views are written again only when the hash of
 an input in ``build/hru/views.inputs`` changes, as for the layout stages.
+None of them is kept in the repository.
 
 The files are listed below.
 
 =================  =========================================================  ========================================
 File               Content                                                    Made by
 =================  =========================================================  ========================================
-``hru.gds``        routed layout with the kit's cell layouts. The kit has     copy of ``final.gds``, the GDS merge of
-                   no layout for ``fakeram7_256x256``, which stays an empty   ``final.def``
-                   cell.
-``hru.lef``        abstract of ``hru``: signal pins on their layers (M4 west  ``write_abstract_lef
-                   and east, M5 south), ``VDD`` and ``VSS`` pins on the M9    -bloat_occupied_layers``, then the
-                   straps, and obstructions over the whole block on M1 to M8  obstructions on M9 and on the implant
-                                                                              layers taken out
+``hru.gds``        routed layout with the kit's cell layouts, top cell        copy of ``final.gds``, the GDS merge of
+                   ``hru`` on the die outline. The kit has no layout for      ``final.def``
+                   ``fakeram7_256x256``, which stays an empty cell.
+``hru.lef``        abstract of ``hru`` on the die outline: signal pins on     ``write_abstract_lef``, then the M8
+                   their layers (M4 west and east, M5 south), ``VDD`` and     fingers added to the supply pins and
+                   ``VSS`` pins on the M9 straps and the M8 fingers,          the obstructions replaced
+                   obstructions over the whole block on M1 to M7, and on M8
+                   over the via stacks under each M9 strap
 ``hru_ss.lib``     timing model at SS, 0.63 V, 100 C                          ``write_timing_model`` in a session with
                                                                               the SS libraries only
 ``hru_ff.lib``     timing model at FF, 0.77 V, 0 C                            ``write_timing_model`` in a session with
                                                                               the FF libraries only
-``hru.v``          final netlist with scan, clock tree, fill and SRAM         copy of ``final.v``
-                   instances
+``hru.v``          final netlist with scan, clock tree, fill and SRAM         copy of ``final.v``, the netlist that
+                   instances                                                  ``make equiv`` proves
 ``hru_ss.spef``    parasitics of the routed layout                            ``extract_parasitics`` with the kit's
                                                                               ``rcx_patterns.rules``
 ``hru_ff.spef``    the same parasitics                                        copy of ``hru_ss.spef``
 ``hru_func.sdc``   constraints of the ``func`` mode, with the port delays     resolved copy of the mode's sign-off
-                   resolved                                                   constraints
+                   resolved and the clock insertion delays stated             constraints
 ``hru_shift.sdc``  constraints of the ``shift`` mode, with the port delays    resolved copy of the mode's sign-off
-                   resolved                                                   constraints
+                   resolved and the clock insertion delays stated             constraints
 =================  =========================================================  ========================================
+
+7.2 Abstract
+------------
+
+The top must route nothing over the block. Every signal layer is blocked
+over the whole die. M8 and M9 carry only the supply, so there the abstract
+gives the straps as ``VDD`` and ``VSS`` pins and blocks M8 in one column
+over the via stacks under each M9 strap, where the stacks land between the
+fingers.
+
+7.3 Timing models
+-----------------
 
 Each Liberty view is written in a session that loads only its own corner,
 because a session with several corners gives the fast view the slow
-clock-to-output and hides hold misses at the top. Each session reads the
-LVT, RVT and SLVT libraries of its corner, the SRAM's single view and the
-extracted parasitics. The constraints are a copy of the ``func`` constraints
-without the ``set_driving_cell`` lines, because the driving cell on the clock
-port would otherwise be counted into every arc. The models therefore hold the
-arcs of the ``func`` mode, in which ``scan_en`` and ``scan_mode`` are held at
-0 and have none, and give the block's clock insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` and ``pclk``. The SRAM macros have a
-typical-only timing view, so every figure in the block's views that passes
-through an SRAM is an estimate.
+clock-to-output and hides hold misses at the top. Each session reads the LVT,
+RVT and SLVT libraries of its corner, the SRAM's single view and the extracted
+parasitics. The constraints are a copy of the ``func`` constraints without the
+``set_driving_cell`` lines, because the driving cell on the clock port would
+otherwise be counted into every arc. The models therefore hold the arcs of the
+``func`` mode, in which ``scan_en`` and ``scan_mode`` are held at 0 and have
+none, and ``apb_wdata[31:30]``, which no register reads, have none either.
+Every other input has setup and hold arcs and every output a clock-to-output
+arc, against ``clk`` or ``pclk`` as the port budgets assign them (Leopon-HRU
+Highlight Recovery Unit specification, section 6.6). The library's ``comment``
+gives the mean clock insertion delay from each clock pin to the registers, and
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``pclk``
+give its range. The SRAM macros have a typical-only timing view, so every
+figure in the block's views that passes through an SRAM is an estimate.
+
+The setup and hold arcs already hold the block's own derates (Leopon-HRU
+Highlight Recovery Unit specification, section 6.2). The clock-to-output arcs
+do not, so the top must apply its 5% cell derate to the block's instance as to
+any other cell. The top's clock uncertainty is applied to the block's checks
+as well.
+
+7.4 Parasitics and netlist
+--------------------------
 
 The kit has one set of extraction rules, so ``hru_ss.spef`` and
 ``hru_ff.spef`` hold the same parasitics. The top reads them with its SS and
 FF corners, which take the cell delays from their own libraries.
 
+The two always-enabled clock gates of the free-running branch (Leopon-HRU
+Highlight Recovery Unit specification, section 6.3) hold their enable at 1.
+The clock arcs of the kit's ``ICG`` cells carry the condition
+``(ENA) + (!ENA * SE)``, and OpenSTA passes no clock edge through such a
+gate, so every register behind it is left unclocked. A top that times the
+block's netlist flat must therefore read run-time copies of the sequential
+libraries without that condition on the ``ICG`` timing arcs.
+
+7.5 Constraints
+---------------
+
 The sign-off constraints count the port delays from the clock arrival at a
 reference pin, the register nearest the mean clock arrival, which a procedure
 of the sign-off command finds on the layout. The handed-over copies need no
-such procedure. They count each port delay from the clock port, with the arrival at
-that register added for an input (subtracted for an output), the late arrival
-for ``-max`` and the early one for ``-min``. A comment at the top of each copy
-says so and lists the arrivals at SS and FF. The copy reads as SS unless the
-Tcl variable ``corner`` is set to ``fast`` before it is read. Everything else,
-the input driving cell included, is as in the source.
+such procedure. They count each port delay from the clock port, with the
+arrival at that register added for an input (subtracted for an output), the
+late arrival for ``-max`` and the early one for ``-min``. A table at the top
+of each copy gives the clock insertion delays of both clocks at SS and FF,
+the mean over all registers and the reference register's arrivals. The copy
+reads as SS unless the Tcl variable ``corner`` is set to ``fast`` before it
+is read. It propagates the clocks unconditionally, since the netlist holds
+the clock tree. Everything else, the input driving cell included, is as in
+the source.
 
 8. Top-level constraints
 ========================

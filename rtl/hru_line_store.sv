@@ -353,10 +353,19 @@ module hru_line_store
 
   endgenerate
 
-  // A read and a write in one macro would lose the read.
+  // A read and a write in one macro would lose the read. The check is armed
+  // at the first edge in reset, since the state before it can be random.
+  // Synthesis leaves the arming block out, as nothing but the check reads it.
+  bit access_check_armed = 1'b0;
+
+  initial begin
+    @(posedge clk_dp iff rst === 1'b1);
+    access_check_armed = 1'b1;
+  end
+
   for (genvar m = 0; m < MACROS; m++) begin : g_check
     a_single_access : assert property (
-      @(posedge clk_dp) disable iff (rst) !(adv[0] & read_s02[m] & write_s04[m])
+      @(posedge clk_dp) disable iff (rst || !access_check_armed) !(adv[0] & read_s02[m] & write_s04[m])
     );
   end
 

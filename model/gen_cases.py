@@ -352,6 +352,53 @@ def directed_frame(rng, fill, center):
     return rows
 
 
+def recip_step_changes(cfg, rows, y, x, step):
+    """Whether the result of center (y, x) changes with the reciprocal moved by step."""
+    plain = center_fit(cfg, rows, y, x)[1]["out"]
+    original = arith.recip
+    arith.recip = lambda m: original(m) + step
+    try:
+        moved = center_fit(cfg, rows, y, x)[1]["out"]
+    finally:
+        arith.recip = original
+    return plain != moved
+
+
+def newton_carry(m):
+    """Step of y across a carry into the kept bits within 2^17 of the Newton sum, else 0."""
+    seed = arith.SEED[(m >> 10) & 127]
+    low = (seed * ((1 << 36) - m * seed)) % (1 << 35)
+    if low < 1 << 17:
+        return -1
+    if low >= (1 << 35) - (1 << 17):
+        return 1
+    return 0
+
+
+def carry_frame(rng, cfg, lane):
+    """A 12x5 frame whose center (2, 4 + lane) has D = 0 and a white sum
+    whose mantissa puts the Newton sum within 2^17 of a carry into y.
+
+    The 24 neighbours share one color, so D = 0 and the reciprocal is that
+    of the white sum alone, and the clipped center is rebuilt from the
+    ratios. Colors are drawn until a step of y changes the result."""
+    total = next(sw for sw in range(24 * 4000, 1 << 16, -1) if newton_carry(arith.norm(sw)[0]))
+    step = newton_carry(arith.norm(total)[0])
+    center_x = 4 + lane
+    for _ in range(10000):
+        color = tuple(rng.randrange(200, 4000) for _ in range(3))
+        whites = [total // 24 + int(i < total % 24) for i in range(24)]
+        rows = [[tuple(rng.randrange(200, 2500) for _ in range(4)) for _ in range(12)] for _ in range(5)]
+        for y in range(5):
+            for x in range(center_x - 2, center_x + 3):
+                if (y, x) != (2, center_x):
+                    rows[y][x] = color + (whites.pop(),)
+        rows[2][center_x] = (4095, rng.randrange(4096), rng.randrange(4096), rng.randrange(4096))
+        if recip_step_changes(cfg, rows, 2, center_x, step):
+            return rows
+    raise AssertionError("no carry window found for lane %d" % lane)
+
+
 def case_degenerate():
     rng = random.Random(404)
     case = Case("degenerate")
@@ -414,6 +461,20 @@ def case_degenerate():
         if not test(sums, fit):
             raise AssertionError("directed window %s does not hold: %s %s" % (label, sums, fit))
         case.frame(cfg, rows)
+
+    # The Newton step's low product reaches the kept bits of y only through
+    # a carry from the bits below it, in both lanes.
+    cfg = recovery_config(width=12)
+    for lane in range(2):
+        rows = carry_frame(rng, cfg, lane)
+        sums, fit = center_fit(cfg, rows, 2, 4 + lane)
+        assert fit["d"] == 0 and sums["n"] == 24, (sums, fit)
+        case.frame(cfg, rows)
+
+    # recovery on with every value below the knee start, so no center
+    # selects it
+    cfg = recovery_config(width=12, knee_start=3500)
+    case.frame(cfg, [[tuple(rng.randrange(3500) for _ in range(4)) for _ in range(12)] for _ in range(5)])
 
     # values on and next to every threshold and the knee start
     cfg = recovery_config(width=12, thr_r=3500, thr_g=3600, thr_b=3700, thr_w=3800,

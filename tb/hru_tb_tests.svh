@@ -547,6 +547,7 @@
 
     power_on_reset();
     monitor_on = 1;
+    check_macros();
 
     case (test_name)
       "workload":     test_workload();
@@ -561,6 +562,8 @@
       "reset_both":   test_reset_both();
       default:        fail({"unknown test ", test_name});
     endcase
+    if (read_events == 0 || write_events == 0)
+      fail($sformatf("%0d line SRAM reads and %0d writes seen", read_events, write_events));
     finish_run();
   end
 

@@ -65,7 +65,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

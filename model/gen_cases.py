@@ -829,6 +829,24 @@ def case_reset_both():
     return case
 
 
+def case_reset_sweep():
+    rng = random.Random(1111)
+    case = Case("reset_sweep")
+    first = recovery_config(width=8)
+    second = recovery_config(width=8, knee_start=2500, knee_shift=2)
+    rows = small_frame(rng, 8, 1)
+    rows[0][3] = (3900, 3300, 2600, 4095)
+    assert model.process_frame(first, 8, rows) != model.process_frame(second, 8, rows)
+
+    # 0: settings and a frame, 1 and 2: a commit of the other settings
+    # and the frame with them, in turn, 3: the frame without a program
+    case.frame(first, rows)
+    for cfg in (second, first):
+        case.frame(cfg, rows, ops=case.registers.program(cfg) + commit())
+    case.frame(first, rows, ops=[])
+    return case
+
+
 STATUS_WAIT = 20
 # ---------------------------------------------------------------
 # main
@@ -845,6 +863,7 @@ BUILDERS = [
     case_reset_core,
     case_reset_apb,
     case_reset_both,
+    case_reset_sweep,
 ]
 
 

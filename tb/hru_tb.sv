@@ -551,21 +551,53 @@ module hru_tb;
     presetn = 1'b1;
   endtask
 
-  task automatic power_on_reset();
+  // Both resets are low from the start. RESET_LONG holds both past the
+  // longer minimum, RESET_TOGETHER releases each at its own minimum, and the
+  // other two release one reset at its minimum while the other stays low
+  // for its own minimum after that.
+  task automatic power_on_reset(input reset_order_t order);
     rst_n   = 1'b0;
     presetn = 1'b0;
-    fork
-      begin
+    case (order)
+      RESET_TOGETHER: begin
+        fork
+          begin
+            repeat (CORE_RESET_CLK) @(negedge clk);
+            rst_n = 1'b1;
+          end
+          begin
+            repeat (APB_RESET_PCLK) @(negedge pclk);
+            presetn = 1'b1;
+          end
+        join
+      end
+      RESET_CORE_ALONE: begin
         repeat (CORE_RESET_CLK) @(negedge clk);
-      end
-      begin
+        rst_n = 1'b1;
         repeat (APB_RESET_PCLK) @(negedge pclk);
+        presetn = 1'b1;
       end
-    join
-    @(negedge pclk);
-    presetn = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
+      RESET_APB_ALONE: begin
+        repeat (APB_RESET_PCLK) @(negedge pclk);
+        presetn = 1'b1;
+        repeat (CORE_RESET_CLK) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      default: begin
+        fork
+          begin
+            repeat (CORE_RESET_CLK) @(negedge clk);
+          end
+          begin
+            repeat (APB_RESET_PCLK) @(negedge pclk);
+          end
+        join
+        @(negedge pclk);
+        presetn = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    endcase
   endtask
 
   `include "hru_tb_checks.svh"

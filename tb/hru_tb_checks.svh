@@ -107,6 +107,8 @@
       if (apb_ready_next)
         fail("apb_ready high while the APB side is in reset");
     end
+    if (presetn && apb_high_edges == READY_EDGE && apb_last_low >= APB_RESET_PCLK - 1 && !apb_ready_next)
+      fail($sformatf("apb_ready still low at edge %0d after presetn rose", READY_EDGE));
   end
 
   // ---------------------------------------------------------------

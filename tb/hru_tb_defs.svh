@@ -36,6 +36,20 @@
   localparam int CORE_RESET_CLK = 64;
   localparam int APB_RESET_PCLK = 6;
 
+  // order of the two resets at power-on
+  typedef enum {RESET_LONG, RESET_TOGETHER, RESET_CORE_ALONE, RESET_APB_ALONE} reset_order_t;
+
+  // Port ready rises after edge 4 or 5 of the domain clock after the
+  // reset input rises, so a waiting transfer completes by edge 6.
+  localparam int READY_EDGE = 6;
+
+  // Steps of the reset sweeps, each one cycle of the reset's own clock.
+  // A commit is loaded within 4 clk cycles and PENDING falls within 8 pclk
+  // cycles of the load, and a snapshot from an idle status handshake takes
+  // about as long, so both sweeps run past the end of either handshake.
+  localparam int SWEEP_CLK  = 130;
+  localparam int SWEEP_PCLK = 12;
+
   // bound from a frame end or marker error to STATUS and FRAMES
   localparam int STATUS_PCLK = 16;
 

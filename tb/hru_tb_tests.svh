@@ -520,6 +520,65 @@
   endtask
 
   // ---------------------------------------------------------------
+  // reset_sweep
+  // ---------------------------------------------------------------
+
+  // Each sweep moves the reset by one cycle of its own clock a step, from
+  // the edge that starts the handshake until past its bound. Segments 1
+  // and 2 commit the other settings in turn, and 3 streams the frame with
+  // no program.
+  task automatic test_reset_sweep();
+    int frames;
+    load_case("reset_sweep");
+    out_ready_level = 1;
+    program_and_stream(0);
+
+    // a core reset in each clk cycle of the commit handshake, from the
+    // edge of the COMMIT write, and the committed settings after it
+    for (int step = 0; step < SWEEP_CLK; step++) begin
+      run_segment_program(1 + step % 2);
+      wait_clk(step);
+      core_reset(CORE_RESET_CLK);
+      start_segment(1 + step % 2);
+      finish_segment(1 + step % 2);
+    end
+
+    // a core reset in each clk cycle of the status handshake, from the
+    // edge that takes the frame's last pair
+    for (int step = 0; step < SWEEP_CLK; step++) begin
+      start_segment(3);
+      wait_inputs(segment_in_first(3) + segment_in_count(3));
+      wait_clk(step);
+      core_reset(CORE_RESET_CLK);
+      drop_in_flight();
+    end
+    program_and_stream(3);
+    wait_pclk(STATUS_PCLK + 2);
+    apb_check(REG_FRAMES, 32'd1, 32'hFFFF_FFFF, 1'b0);
+
+    // an APB reset in each pclk cycle of the status handshake
+    frames = 1;
+    for (int step = 0; step < SWEEP_PCLK; step++) begin
+      start_segment(3);
+      wait_inputs(segment_in_first(3) + segment_in_count(3));
+      wait_pclk(step);
+      apb_reset(APB_RESET_PCLK);
+      finish_segment(3);
+      frames++;
+    end
+
+    // FRAMES reads 0 after an APB reset until the next snapshot, which
+    // counts every frame since the last core reset
+    program_and_stream(3);
+    frames++;
+    wait_pclk(STATUS_PCLK + 2);
+    apb_check(REG_FRAMES, frames, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    check_quiet(100);
+  endtask
+
+  // ---------------------------------------------------------------
   // Selection
   // ---------------------------------------------------------------
 
@@ -545,7 +604,14 @@
     if ($value$plusargs("seed=%d", seed))
       lfsr = lfsr ^ (seed * 32'h9e3779b9);
 
-    power_on_reset();
+    // Each order of the two minimum resets meets the random start of the
+    // netlist runs in one test.
+    case (test_name)
+      "reset_core":  power_on_reset(RESET_CORE_ALONE);
+      "reset_apb":   power_on_reset(RESET_APB_ALONE);
+      "reset_sweep": power_on_reset(RESET_TOGETHER);
+      default:       power_on_reset(RESET_LONG);
+    endcase
     monitor_on = 1;
     check_macros();
 
@@ -560,6 +626,7 @@
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
+      "reset_sweep":  test_reset_sweep();
       default:        fail({"unknown test ", test_name});
     endcase
     if (read_events == 0 || write_events == 0)

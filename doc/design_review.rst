@@ -12,8 +12,9 @@ changed plan alone, and gave A1 to A4. Each was fixed in the plan.
 
 The table below gives each finding's failing case, its severity, the fix and
 the test or run that covers it. Tests are runs of the top-level testbench,
-and two assertions run in every test: "no transfer in reset" in the
-testbench and "one access per macro per cycle" in the line store. Runs are
+and three checks run in every test: "no transfer in reset" and the line
+SRAM access schedule at the macro pins in the testbench, and "one access
+per macro per cycle" in the line store. Runs are
 named by their run record. Sections cited are those of the Leopon-HRU
 Highlight Recovery Unit specification unless the Leopon-HRU Interface
 Specification is named.
@@ -50,7 +51,8 @@ Specification is named.
      - Write address two advances behind the reads, rows start at word
        256 - W/4 so the first and last words lie in different macros
        (section 4.4).
-     - widths (W = 8, 510, 512, 514, 1,024), one access per macro per cycle
+     - widths (W = 8, 510, 512, 514, 1,024), one access per macro per cycle,
+       SRAM access schedule
    * - R4
      - Settings copied when the next frame's first pair arrives reach about
        68 pixels of the previous frame's last row.
@@ -91,7 +93,7 @@ Specification is named.
        shadow registers are on the free-running branch, and the minimum
        reset length covers the synchronizer, the gate and one gated edge
        (section 6.3, Interface Specification, section 6.5).
-     - reset_core, reset_both
+     - reset_core, reset_both, reset_sweep
    * - R9
      - ``rst_n`` falls just after an edge, ``in_ready`` stays high for one
        more edge, and the upstream counts a pair that the reset discards.
@@ -99,7 +101,7 @@ Specification is named.
      - Resets pass their synchronizers, and each port's ready falls one edge
        before its logic enters reset and rises one edge after it leaves
        (Interface Specification, section 6.1).
-     - no transfer in reset, reset_core, reset_apb, reset_both
+     - no transfer in reset, reset_core, reset_apb, reset_both, reset_sweep
    * - R10
      - A free-running input register and an output register behind two
        gates differ by 70 to 150 ps against the 30 ps port bar, and s01 to
@@ -175,7 +177,7 @@ Specification is named.
      - The hold set survives a core reset and is sent again automatically,
        a pending commit included, and ``in_ready`` stays low until it is
        loaded (Interface Specification, section 6.2).
-     - reset_core
+     - reset_core, reset_sweep
    * - C3
      - Only D had to be exact, yet Na and Nb cancel as badly, for example in
        a window of lumas 2000 and 2010.
@@ -202,7 +204,7 @@ Specification is named.
        of the same word in one cycle.
      - serious
      - A second pad advance follows each line at W = 2 (section 4.4).
-     - widths (W = 2), one access per macro per cycle
+     - widths (W = 2), one access per macro per cycle, SRAM access schedule
    * - A1
      - Advances came only from input pairs, pads and flush slots, so after a
        frame's last flush slot nothing moved the pipeline. With a commit
@@ -241,3 +243,58 @@ Specification is named.
      - The latency counts from the edge at which the completing token (pair,
        pad or flush slot) enters the input register (section 2.3).
      - workload (latency checked on every pixel, borders included)
+
+The reset and scan cases that the requirements list are covered by the
+tests below. Bench runs are runs of the top-level testbench in the sign-off
+bench check, which the sign-off command repeats on the synthesized and the
+routed netlists from three random start states and from all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 46 22
+
+   * - ID
+     - Case
+     - Tests
+     - Runs in
+   * - T1
+     - Each reset alone in mid-traffic
+     - reset_core (``rst_n`` in the middle of a line, the rest of the frame
+       discarded), reset_apb (``presetn`` while a frame streams and while an
+       access waits in its access phase)
+     - bench
+   * - T2
+     - An access in the first cycle after each reset ends
+     - reset_core, reset_sweep (a pair offered through a core reset is taken
+       at the first edge at which ``in_ready`` is high), reset_apb,
+       reset_both (an access that meets the reset completes at the first
+       edge at which ``apb_ready`` is high, which every run requires by the
+       sixth ``pclk`` edge after ``presetn`` rises)
+     - bench
+   * - T3
+     - Each reset at its minimum length, alone and together, from a random
+       start state
+     - at power-on: reset_core (``rst_n`` alone at 64 ``clk`` cycles),
+       reset_apb (``presetn`` alone at 6 ``pclk`` cycles), reset_sweep (both
+       at their minimums); in the run: reset_core, reset_apb, reset_both,
+       reset_sweep
+     - bench, whose netlist runs start from random states; reset-sim from
+       an unknown state
+   * - T4
+     - A reset in each cycle of a transfer between ``clk`` and ``pclk``
+     - reset_sweep (``rst_n`` in each of 130 ``clk`` cycles of the commit
+       handshake and of the status handshake, ``presetn`` in each of 12
+       ``pclk`` cycles of the status handshake), reset_apb (``presetn`` in
+       each of 10 ``pclk`` cycles of the commit handshake), reset_both (both
+       resets in each of 10 ``pclk`` cycles of the commit handshake)
+     - bench
+   * - T5
+     - Scan shift through every chain of the routed netlist
+     - all 16 chains, 200 bits each, with order and polarity traced from the
+       routed DEF
+     - scan-sim
+   * - T6
+     - No unknown control output after reset, in four states
+     - both resets at their minimums from an unknown state
+     - reset-sim, on the synthesized netlist (and run on the routed
+       netlist with ``RESET_SIM_NETLIST``)

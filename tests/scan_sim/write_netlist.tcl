@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# write_netlist.tcl    Netlist with stitched chains from the placed DEF
+# write_netlist.tcl    Netlist with stitched chains from a layout DEF
 # ---------------------------------------------------------------
 
 source flow/settings.tcl

@@ -1,10 +1,12 @@
 // ---------------------------------------------------------------
-// icg_cell.sv    Clock-gate cell model for unit simulation
+// icg_cell.sv    Clock-gate cell models for simulation
 // ---------------------------------------------------------------
 
-// Behaviour of the kit cell that hru_clock_gate instantiates: a latch that
-// is transparent while CLK is low, then an AND with CLK.
-module ICGx2_ASAP7_75t_L (
+// Behaviour of the kit's clock gates: a latch that is transparent while CLK
+// is low, then an AND with CLK. The kit models only its RVT gates, and the
+// layout resizes the gates and picks their threshold flavour, so every LVT
+// and SLVT size that a routed netlist holds is modelled here.
+module hru_icg_model (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -20,3 +22,14 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & open_q;
 
 endmodule
+
+module ICGx1_ASAP7_75t_L  (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx2_ASAP7_75t_L  (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx3_ASAP7_75t_L  (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx4_ASAP7_75t_L  (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx5_ASAP7_75t_L  (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx1_ASAP7_75t_SL (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx2_ASAP7_75t_SL (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx3_ASAP7_75t_SL (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx4_ASAP7_75t_SL (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule
+module ICGx5_ASAP7_75t_SL (input logic CLK, ENA, SE, output logic GCLK); hru_icg_model u_gate (.*); endmodule

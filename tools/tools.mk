@@ -131,15 +131,15 @@ reset-sim-test:
 	    > /dev/null 2>&1; then echo "reset-sim passed with a 20-cycle core reset"; exit 1; fi
 	@grep -m1 'unknown' $(RESET_SIM_DIR)_test/sim.log
 
-# Shift through every chain of the placed netlist. The netlist is written
+# Shift through every chain of the routed netlist. The netlist is written
 # from the DEF, and the chains' order and polarity are traced from it.
 # SCAN_SIM_CUT names a chain to cut in a copy, to see the check fail.
-SCAN_SIM_DEF ?= $(PLACED_DEF)
+SCAN_SIM_DEF ?= $(FINAL_DEF)
 SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 SCAN_SIM_CUT ?=
 
 scan-sim: $(SCAN_SIM_DEF)
-	@test -n "$(SCAN_SIM_DEF)" || { echo "the layout gives no placed DEF"; exit 1; }
+	@test -n "$(SCAN_SIM_DEF)" || { echo "the layout gives no routed DEF"; exit 1; }
 	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7/verilog"; exit 1; }
 	@rm -rf $(SCAN_SIM_DIR)
 	@mkdir -p $(SCAN_SIM_DIR)

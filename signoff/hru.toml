@@ -78,8 +78,11 @@ reason = "no register has a field in bits 31:30, and bits outside the fields are
 # Macros
 # ===============================================================
 
+# The bench's model of the macro records each access, so that the bench
+# can hold the macro pins to the line store's access schedule.
 [[macro]]
-name = "fakeram7_256x256"
+name  = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
 
 # ===============================================================
 # Coverage

@@ -13,3 +13,5 @@ stage_01,2026-12-25,dc6bd9f,detailed route,14.3,0,6.8,0,0,,104257,"stage spread 
 pdn_02,2026-12-25,0a94388,power grid,18.6,0,7.2,0,0,44324,111386,"M1+M2 rails, M9 at 5.4 um per net, 4-cut stacks, strips off the band rows; signoff PASS grid power ir drc: VDD 7.46 mV (1.07%), VSS 8.48 mV (1.21%) at 112.1 mW; drc on 144 of 720 windows; floorplan-check still expects M1 rails only; uncommitted flow"
 signoff_02,2026-12-25,34271d0,sign-off,20.5,0,7.3,0,0,66646,107490,"FAIL only on stale pending rows; drop 1.08%, DRC 0, mutants open 25/30"
 signoff_03,2026-12-25,b8af207,sign-off,18.8,0,8.1,0,0,66755,105478,"OPEN: mutants only (25/30); frozen RTL a8065e0; drop 2.09%"
+views_01,2026-12-26,e38622c,views,15.2,0,7.6,,,,,"netlist+SPEF+SDC in OpenSTA against sign-off: func SS setup 15.15 against 17.53 ps, FF hold 7.61 against 7.52 ps; Liberty port slacks within 0.5 ps of the netlist run (apb_sel 5.8 ps)"
+mutants_01,2026-12-26,d887490,mutants,,,,,,,,"27 of 30 and 19 of 20 caught; survivors 13, 23, 28, 105; bench SRAM model named for the macro"

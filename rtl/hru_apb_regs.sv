@@ -65,6 +65,7 @@ module hru_apb_regs
   logic        commit_d;
   logic [31:0] read_value;
 
+  logic [30:0] rdata_q;
   logic [3:0]  index_q;
   logic        write_q;
   logic        error_q;
@@ -148,16 +149,20 @@ module hru_apb_regs
       write_q   <= 1'b0;
       error_q   <= 1'b0;
       commit_q  <= 1'b0;
-      apb_rdata <= '0;
+      rdata_q   <= '0;
     end
     else begin
       index_q   <= index;
       write_q   <= apb_sel & apb_write;
       error_q   <= apb_sel & error_d;
       commit_q  <= apb_sel & commit_d;
-      apb_rdata <= (apb_sel & ~apb_write & mapped) ? read_value : '0;
+      rdata_q   <= (apb_sel & ~apb_write & mapped) ? read_value[30:0] : '0;
     end
   end
+
+  // No register has a field in bit 31 and the ID value has it clear, so
+  // that bit reads as a constant zero.
+  assign apb_rdata = {1'b0, rdata_q};
 
   // A commit is refused by the busy state just before the completing edge,
   // the same state that decides whether the hold set is loaded.

@@ -98,7 +98,8 @@ module hru_input_stage
     logic [3:0]  clip_s03;
 
     logic [11:0] luma_s04;
-    logic [23:0] luma_sq_s04;
+    logic [22:0] luma_sq_s04;
+    logic [23:0] luma_sq_s03;
     logic [23:0] luma_w_s04;
     logic [47:0] raw_s04;
     logic [3:0]  clip_s04;
@@ -126,16 +127,19 @@ module hru_input_stage
       clip_s03 <= clip_s02;
     end
 
+    // Bit 1 of a square is always zero, so it is not registered.
+    assign luma_sq_s03 = luma_s03 * luma_s03;
+
     // moments
     always_ff @(posedge clk_s04) begin
       luma_s04    <= luma_s03;
-      luma_sq_s04 <= luma_s03 * luma_s03;
+      luma_sq_s04 <= {luma_sq_s03[23:2], luma_sq_s03[0]};
       luma_w_s04  <= luma_s03 * raw_s03[47:36];
       raw_s04     <= raw_s03;
       clip_s04    <= clip_s03;
     end
 
-    assign record_s04[128*lane +: 128] = {16'd0, clip_s04, luma_w_s04, luma_sq_s04, luma_s04, raw_s04};
+    assign record_s04[128*lane +: 128] = {16'd0, clip_s04, luma_w_s04, luma_sq_s04[22:1], 1'b0, luma_sq_s04[0], luma_s04, raw_s04};
 
   end
 

@@ -120,7 +120,7 @@ module hru_solver (
   logic [19:0] luma_l_high_s09;
   logic [16:0] n_luma_s09;
   logic [33:0] n_ll_s09;
-  logic [25:0] sl_sl_low_s09;
+  logic [24:0] sl_sl_low_s09;
   logic [24:0] sl_sl_high_s09;
   logic [28:0] sum_ll_s09;
   logic [16:0] sum_l_s09;
@@ -136,17 +136,22 @@ module hru_solver (
   logic [11:0] luma_s08;
   logic [4:0]  lz_s_s08;
   logic [16:0] norm_s_s08;
+  logic [25:0] sl_sl_low_s08;
 
   assign luma_s08 = center_s08[59:48];
   assign lz_s_s08 = 5'(lead_zeros(64'(sum_w_s08), 17));
   assign norm_s_s08 = sum_w_s08 << lz_s_s08;
+
+  // SL * SL[8:0] agrees with SL * SL in its low nine bits, and bit 1 of a
+  // square is always zero, so that bit is not registered.
+  assign sl_sl_low_s08 = 26'(sum_l_s08) * 26'(sum_l_s08[8:0]);
 
   always_ff @(posedge clk_math[9]) begin
     luma_l_low_s09 <= 21'(luma_s08) * 21'(sum_l_s08[8:0]);
     luma_l_high_s09 <= 20'(luma_s08) * 20'(sum_l_s08[16:9]);
     n_luma_s09 <= 17'(n_s08) * 17'(luma_s08);
     n_ll_s09 <= 34'(n_s08) * 34'(sum_ll_s08);
-    sl_sl_low_s09 <= 26'(sum_l_s08) * 26'(sum_l_s08[8:0]);
+    sl_sl_low_s09 <= {sl_sl_low_s08[25:2], sl_sl_low_s08[0]};
     sl_sl_high_s09 <= 25'(sum_l_s08) * 25'(sum_l_s08[16:9]);
     sum_ll_s09 <= sum_ll_s08;
     sum_l_s09 <= sum_l_s08;
@@ -177,7 +182,7 @@ module hru_solver (
   logic [33:0]        det_s09;
 
   // D fits 32 bits, so the top bits are dropped
-  assign det_s09 = n_ll_s09 - {sl_sl_high_s09, 9'd0} - 34'(sl_sl_low_s09);
+  assign det_s09 = n_ll_s09 - {sl_sl_high_s09, 9'd0} - 34'({sl_sl_low_s09[24:1], 1'b0, sl_sl_low_s09[0]});
 
   always_ff @(posedge clk_math[10]) begin
     det_s10 <= det_s09[31:0];
@@ -256,11 +261,13 @@ module hru_solver (
   // ---------------------------------------------------------------
 
   // Both multiplies of the mantissas, here and from s17 on, split their
-  // second factor into a low and a high half of nine bits.
+  // second factor into a low and a high half of nine bits. Here mS, the
+  // mantissa of a 17-bit sum, ends in a zero, so it enters without that bit
+  // and the product is doubled where the halves are added.
 
   logic signed [47:0] num_w_s13;
-  logic [26:0]        part_p_low_s13;
-  logic [26:0]        part_p_high_s13;
+  logic [25:0]        part_p_low_s13;
+  logic [25:0]        part_p_high_s13;
   logic [16:0]        mant_d_s13;
   logic [4:0]         lz_d_s13;
   logic               fit_ok_s13;
@@ -270,15 +277,15 @@ module hru_solver (
   logic [2:0][16:0]   sum_c_s13;
 
   logic [17:0]        mant_d_full_s12;
-  logic [17:0]        mant_s_full_s12;
+  logic [16:0]        mant_s_half_s12;
 
   assign mant_d_full_s12 = {1'b1, mant_d_s12};
-  assign mant_s_full_s12 = {1'b1, mant_s_s12, 1'b0};
+  assign mant_s_half_s12 = {1'b1, mant_s_s12};
 
   always_ff @(posedge clk_math[13]) begin
     num_w_s13 <= 48'(term_w_s12) - 48'(term_l_s12);
-    part_p_low_s13 <= 27'(mant_s_full_s12) * 27'(mant_d_full_s12[8:0]);
-    part_p_high_s13 <= 27'(mant_s_full_s12) * 27'(mant_d_full_s12[17:9]);
+    part_p_low_s13 <= 26'(mant_s_half_s12) * 26'(mant_d_full_s12[8:0]);
+    part_p_high_s13 <= 26'(mant_s_half_s12) * 26'(mant_d_full_s12[17:9]);
     mant_d_s13 <= mant_d_s12;
     lz_d_s13 <= lz_d_s12;
     fit_ok_s13 <= fit_ok_s12;
@@ -310,7 +317,7 @@ module hru_solver (
   logic [35:0]        prod_p_full_s13;
 
   assign minus_w_s13 = -num_w_s13;
-  assign prod_p_full_s13 = 36'(part_p_low_s13) + {part_p_high_s13, 9'd0};
+  assign prod_p_full_s13 = {35'(part_p_low_s13) + {part_p_high_s13, 9'd0}, 1'b0};
 
   always_ff @(posedge clk_math[14]) begin
     mag_w_s14 <= num_w_s13[47] ? minus_w_s13[46:0] : num_w_s13[46:0];
@@ -371,7 +378,8 @@ module hru_solver (
   logic [16:0]                mant_p_s16;
   logic [16:0]                mant_d_s16;
   logic [15:0]                mant_s_s16;
-  logic [QUOTIENTS-1:0][16:0] mant_n_s16;
+  logic [16:0]                mant_w_s16;
+  logic [2:0][15:0]           mant_c_s16;
   logic [QUOTIENTS-1:0][7:0]  shift_s16;
   logic                       top_p_s16;
   logic                       neg_s16;
@@ -397,11 +405,11 @@ module hru_solver (
     mant_p_s16 <= mant_p_s15;
     mant_d_s16 <= mant_d_s15;
     mant_s_s16 <= mant_s_s15;
-    mant_n_s16[0] <= norm_w_s15[45:29];
+    mant_w_s16 <= norm_w_s15[45:29];
     shift_s16[0] <= shift_w_s15;
     top_p_s16 <= top_p_s15;
     for (int c = 0; c < 3; c++) begin
-      mant_n_s16[1+c] <= {norm_c_s15[c][15:0], 1'b0};
+      mant_c_s16[c] <= norm_c_s15[c][15:0];
       shift_s16[1+c] <= 8'(lz_c_s15[c]) - 8'(lz_s_s15) + 8'd21;
     end
     neg_s16 <= neg_w_s15;
@@ -440,8 +448,11 @@ module hru_solver (
   logic                       fit_ok_s17;
   logic                       ratio_ok_s17;
 
+  logic [QUOTIENTS-1:0][16:0] mant_n_s16;
   logic [QUOTIENTS-1:0][17:0] cofactor_s16;
   logic [QUOTIENTS-1:0][17:0] mant_n_full_s16;
+
+  assign mant_n_s16 = {{mant_c_s16[2], 1'b0}, {mant_c_s16[1], 1'b0}, {mant_c_s16[0], 1'b0}, mant_w_s16};
 
   always_comb begin
     cofactor_s16[0] = {1'b1, mant_s_s16, 1'b0};

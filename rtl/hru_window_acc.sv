@@ -184,6 +184,110 @@ module hru_window_acc
   endfunction
 
   // ---------------------------------------------------------------
+  // Bits that can be set
+  // ---------------------------------------------------------------
+
+  // Zero-extended fields leave bits of a carry-save word that are zero by
+  // construction, the top bits of a sum word and the low bits of a carry
+  // word. The reductions run once more on masks, where a sum bit can be set
+  // if any of its inputs can and a carry bit if two can, and the s06 and
+  // s07 registers keep only the bits that can be set.
+
+  localparam int WIDE = $bits(window_pair_t);
+
+  function automatic column_pair_t column_reach();
+    column_t row;
+    column_t first_sum;
+    column_t first_carry;
+    column_t second_sum;
+    column_t second_carry;
+
+    row             = extend('1);
+    first_sum       = row;
+    first_carry     = column_carry(row, row, row);
+    second_sum      = first_sum | first_carry | row;
+    second_carry    = column_carry(first_sum, first_carry, row);
+    column_reach[0] = second_sum | second_carry | row;
+    column_reach[1] = column_carry(second_sum, second_carry, row);
+  endfunction
+
+  function automatic window_pair_t window_reach(input window_t a, input window_t b, input window_t c);
+    window_reach[0] = a | b | c;
+    window_reach[1] = window_carry(a, b, c);
+  endfunction
+
+  function automatic window_pair_t reach_four(input window_pair_t x, input window_pair_t y);
+    window_pair_t first;
+
+    first      = window_reach(x[0], x[1], y[0]);
+    reach_four = window_reach(first[0], first[1], y[1]);
+  endfunction
+
+  function automatic window_pair_t reach_six(input window_pair_t x, input window_pair_t y, input window_pair_t z);
+    window_pair_t first;
+    window_pair_t second;
+
+    first     = window_reach(x[0], x[1], y[0]);
+    second    = window_reach(y[1], z[0], z[1]);
+    reach_six = reach_four(first, second);
+  endfunction
+
+  function automatic int count(input logic [WIDE-1:0] reach);
+    count = 0;
+    for (int i = 0; i < WIDE; i++)
+      count += int'(reach[i]);
+  endfunction
+
+  // the bits that reach marks, packed from bit 0 up, and back in place
+  function automatic logic [WIDE-1:0] gather(input logic [WIDE-1:0] value, input logic [WIDE-1:0] reach);
+    int kept;
+
+    gather = '0;
+    kept   = 0;
+    for (int i = 0; i < WIDE; i++) begin
+      if (reach[i]) begin
+        gather[kept] = value[i];
+        kept++;
+      end
+    end
+  endfunction
+
+  function automatic logic [WIDE-1:0] scatter(input logic [WIDE-1:0] bits, input logic [WIDE-1:0] reach);
+    int kept;
+
+    scatter = '0;
+    kept    = 0;
+    for (int i = 0; i < WIDE; i++) begin
+      if (reach[i]) begin
+        scatter[i] = bits[kept];
+        kept++;
+      end
+    end
+  endfunction
+
+  function automatic window_t without_count(input window_t a);
+    without_count   = a;
+    without_count.n = '0;
+  endfunction
+
+  localparam column_pair_t COLUMN_REACH   = column_reach();
+  localparam window_pair_t WIDE_REACH     = widen_pair(COLUMN_REACH);
+  localparam window_pair_t PAIR_REACH     = reach_four(WIDE_REACH, WIDE_REACH);
+  localparam window_pair_t OLDER_REACH_0  = reach_six(PAIR_REACH, WIDE_REACH, WIDE_REACH);
+  localparam window_pair_t OLDER_REACH_1  = reach_six(WIDE_REACH, WIDE_REACH, WIDE_REACH);
+  localparam window_pair_t SUM_REACH_0    = reach_four(OLDER_REACH_0, WIDE_REACH);
+  localparam window_pair_t SUM_REACH_1    = reach_six(OLDER_REACH_1, WIDE_REACH, WIDE_REACH);
+  localparam window_t      CARRY_REACH_0  = without_count(SUM_REACH_0[1]);
+  localparam window_t      CARRY_REACH_1  = without_count(SUM_REACH_1[1]);
+
+  localparam int COLUMN_KEPT  = count(WIDE'(COLUMN_REACH));
+  localparam int PAIR_KEPT    = count(PAIR_REACH);
+  localparam int OLDER_KEPT_0 = count(OLDER_REACH_0);
+  localparam int OLDER_KEPT_1 = count(OLDER_REACH_1);
+  localparam int CARRY_KEPT_0 = count(WIDE'(CARRY_REACH_0));
+  localparam int CARRY_KEPT_1 = count(WIDE'(CARRY_REACH_1));
+
+  // ---------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------
 
@@ -201,16 +305,25 @@ module hru_window_acc
   logic [119:0]  center_s05;
 
   logic          complete_s06;
+  logic [COLUMN_KEPT-1:0]  column_kept_s06 [2];
+  logic [PAIR_KEPT-1:0]    pair_kept_s06;
+  logic [COLUMN_KEPT-1:0]  odd_kept_s06;
+  logic [OLDER_KEPT_0-1:0] older_kept_0_s06;
+  logic [OLDER_KEPT_1-1:0] older_kept_1_s06;
+  logic [119:0]  center_s06;
+
   column_pair_t  column_s06 [2];
   window_pair_t  pair_sum_s06;
   column_pair_t  odd_s06;
   window_pair_t  older_s06 [2];
-  logic [119:0]  center_s06;
 
   logic          complete_s07;
   window_t       partial_s07 [2];
-  logic [$bits(window_t)-6:0] carry_s07 [2];
+  logic [CARRY_KEPT_0-1:0] carry_0_s07;
+  logic [CARRY_KEPT_1-1:0] carry_1_s07;
   logic [119:0]  center_s07;
+
+  window_t       carry_s07 [2];
 
   window_t       window_s08 [2];
 
@@ -330,22 +443,34 @@ module hru_window_acc
   // one token ahead, which leaves s07 only the newest columns to add.
   always_ff @(posedge clk_s06) begin
     for (int c = 0; c < 2; c++) begin
-      column_s06[c] <= column_reduce(pixel_s05[c]);
+      column_kept_s06[c] <= COLUMN_KEPT'(gather(WIDE'(column_reduce(pixel_s05[c])), WIDE'(COLUMN_REACH)));
     end
 
     if (line_start_s05) begin
-      pair_sum_s06     <= '0;
-      odd_s06      <= '0;
-      older_s06[0] <= '0;
-      older_s06[1] <= '0;
+      pair_kept_s06    <= '0;
+      odd_kept_s06     <= '0;
+      older_kept_0_s06 <= '0;
+      older_kept_1_s06 <= '0;
     end else begin
-      pair_sum_s06     <= reduce_four(widen_pair(column_s06[0]), widen_pair(column_s06[1]));
-      odd_s06      <= column_s06[1];
-      older_s06[0] <= reduce_six(pair_sum_s06, widen_pair(column_s06[0]), widen_pair(column_s06[1]));
-      older_s06[1] <= reduce_six(widen_pair(odd_s06), widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+      pair_kept_s06    <= PAIR_KEPT'(gather(reduce_four(widen_pair(column_s06[0]), widen_pair(column_s06[1])), PAIR_REACH));
+      odd_kept_s06     <= column_kept_s06[1];
+      older_kept_0_s06 <= OLDER_KEPT_0'(gather(reduce_six(pair_sum_s06, widen_pair(column_s06[0]), widen_pair(column_s06[1])),
+                                               OLDER_REACH_0));
+      older_kept_1_s06 <= OLDER_KEPT_1'(gather(reduce_six(widen_pair(odd_s06), widen_pair(column_s06[0]), widen_pair(column_s06[1])),
+                                               OLDER_REACH_1));
     end
 
     center_s06 <= center_s05;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      column_s06[c] = column_pair_t'(scatter(WIDE'(column_kept_s06[c]), WIDE'(COLUMN_REACH)));
+    end
+    pair_sum_s06 = scatter(WIDE'(pair_kept_s06), PAIR_REACH);
+    odd_s06      = column_pair_t'(scatter(WIDE'(odd_kept_s06), WIDE'(COLUMN_REACH)));
+    older_s06[0] = scatter(WIDE'(older_kept_0_s06), OLDER_REACH_0);
+    older_s06[1] = scatter(WIDE'(older_kept_1_s06), OLDER_REACH_1);
   end
 
   // ---------------------------------------------------------------
@@ -364,14 +489,18 @@ module hru_window_acc
     for (int lane = 0; lane < 2; lane++) begin
       partial_s07[lane]   <= reduced_s06[lane][0];
       partial_s07[lane].n <= reduced_s06[lane][0].n + reduced_s06[lane][1].n;
-      carry_s07[lane]     <= reduced_s06[lane][1][$bits(window_t)-6:0];
     end
+    carry_0_s07 <= CARRY_KEPT_0'(gather(WIDE'(reduced_s06[0][1]), WIDE'(CARRY_REACH_0)));
+    carry_1_s07 <= CARRY_KEPT_1'(gather(WIDE'(reduced_s06[1][1]), WIDE'(CARRY_REACH_1)));
     center_s07 <= center_s06;
   end
 
+  assign carry_s07[0] = window_t'(scatter(WIDE'(carry_0_s07), WIDE'(CARRY_REACH_0)));
+  assign carry_s07[1] = window_t'(scatter(WIDE'(carry_1_s07), WIDE'(CARRY_REACH_1)));
+
   always_ff @(posedge clk_s08) begin
     for (int lane = 0; lane < 2; lane++) begin
-      window_s08[lane] <= window_add(partial_s07[lane], window_t'({5'd0, carry_s07[lane]}));
+      window_s08[lane] <= window_add(partial_s07[lane], carry_s07[lane]);
     end
     center_s08 <= center_s07;
   end

@@ -627,21 +627,21 @@ module hru_solver (
   end
 
   // ---------------------------------------------------------------
-  // s24 final shift by multiples of four
+  // s24 final shift by multiples of eight
   // ---------------------------------------------------------------
 
   // u lies in [2^34 - 2^17, 2^36) for every reciprocal, so a shift to the
   // left always saturates and is not built. A shift of zero saturates
-  // through the bits above the limit. The shift is split at its two low
-  // bits, and the bits above the 22 that s25 still needs fold into one
+  // through the bits above the limit. The shift is split at its three low
+  // bits, and the bits above the 26 that s25 still needs fold into one
   // overflow flag.
   //
   // The top bits of P and mX join the shift count s = eX - eP - 35 + F
-  // only here, and s25 forms the two low bits of the count again from the
-  // same terms.
+  // only here, and s25 forms the three low bits of the count again from
+  // the same terms.
 
-  logic [QUOTIENTS-1:0][21:0] coarse_s24;
-  logic [QUOTIENTS-1:0][1:0]  low_s24;
+  logic [QUOTIENTS-1:0][25:0] coarse_s24;
+  logic [QUOTIENTS-1:0][2:0]  low_s24;
   logic                       top_p_s24;
   logic [QUOTIENTS-1:0]       top_x_s24;
   logic [QUOTIENTS-1:0]       over_s24;
@@ -658,15 +658,15 @@ module hru_solver (
     for (int q = 0; q < QUOTIENTS; q++) begin
       count_s23[q] = shift_s23[q] + 8'(top_p_s23) - 8'(top_x_s23[q]);
       amount_s23[q] = count_s23[q][7:6] == 2'b00 ? count_s23[q][5:0] : 6'd63;
-      coarse_s23[q] = prod_u_s23[q] >> {amount_s23[q][5:2], 2'b00};
+      coarse_s23[q] = prod_u_s23[q] >> {amount_s23[q][5:3], 3'b000};
     end
   end
 
   always_ff @(posedge clk_math[24]) begin
     for (int q = 0; q < QUOTIENTS; q++) begin
-      coarse_s24[q] <= coarse_s23[q][21:0];
-      low_s24[q] <= shift_s23[q][1:0];
-      over_s24[q] <= count_s23[q][7] || coarse_s23[q][35:22] != 14'd0;
+      coarse_s24[q] <= coarse_s23[q][25:0];
+      low_s24[q] <= shift_s23[q][2:0];
+      over_s24[q] <= count_s23[q][7] || coarse_s23[q][35:26] != 10'd0;
     end
     top_p_s24 <= top_p_s23;
     top_x_s24 <= top_x_s23;
@@ -681,8 +681,9 @@ module hru_solver (
   // ---------------------------------------------------------------
 
   // The colors are never negative, so their results are complete here.
-  // wq leaves with the three shifted bits above its limit and is saturated
-  // in s26, next to its sign.
+  // wq leaves with the three shifted bits above its limit, the higher ones
+  // folded into its overflow flag, and is saturated in s26, next to its
+  // sign.
 
   logic [21:0]                mag_w_s25;
   logic                       over_w_s25;
@@ -692,23 +693,23 @@ module hru_solver (
   logic                       fit_ok_s25;
   logic                       ratio_ok_s25;
 
-  logic [QUOTIENTS-1:0][1:0]  fine_s24;
-  logic [QUOTIENTS-1:0][21:0] shifted_s24;
+  logic [QUOTIENTS-1:0][2:0]  fine_s24;
+  logic [QUOTIENTS-1:0][25:0] shifted_s24;
   logic [QUOTIENTS-1:0]       above_s24;
 
   // A count clamped to 63 leaves a zero coarse value, so the unclamped low
   // bits serve as well.
   always_comb begin
     for (int q = 0; q < QUOTIENTS; q++) begin
-      fine_s24[q] = low_s24[q] + 2'(top_p_s24) - 2'(top_x_s24[q]);
+      fine_s24[q] = low_s24[q] + 3'(top_p_s24) - 3'(top_x_s24[q]);
       shifted_s24[q] = coarse_s24[q] >> fine_s24[q];
-      above_s24[q] = over_s24[q] || (shifted_s24[q] >> LIMIT_BITS[q]) != 22'd0;
+      above_s24[q] = over_s24[q] || (shifted_s24[q] >> LIMIT_BITS[q]) != 26'd0;
     end
   end
 
   always_ff @(posedge clk_math[25]) begin
-    mag_w_s25 <= shifted_s24[0];
-    over_w_s25 <= over_s24[0];
+    mag_w_s25 <= shifted_s24[0][21:0];
+    over_w_s25 <= over_s24[0] || shifted_s24[0][25:22] != 4'd0;
     neg_s25 <= neg_s24;
     zero_w_s25 <= zero_s24[0];
     for (int c = 0; c < 3; c++) begin

@@ -79,6 +79,17 @@ module hru_window_acc
   typedef column_t [1:0] column_pair_t;
   typedef window_t [1:0] window_pair_t;
 
+  // carries out of the low bits of each field, added in s08
+  typedef struct packed {
+    logic l;
+    logic w;
+    logic r;
+    logic g;
+    logic b;
+    logic ll;
+    logic lw;
+  } carry_in_t;
+
   function automatic pixel_t pixel(input logic [111:0] record, input logic usable);
     logic keep;
     keep     = usable & (record[111:108] == 4'd0);
@@ -172,15 +183,48 @@ module hru_window_acc
     widen_pair[1] = widen(a[1]);
   endfunction
 
-  function automatic window_t window_add(input window_t a, input window_t b);
-    window_add.n  = a.n + b.n;
-    window_add.l  = a.l + b.l;
-    window_add.w  = a.w + b.w;
-    window_add.r  = a.r + b.r;
-    window_add.g  = a.g + b.g;
-    window_add.b  = a.b + b.b;
-    window_add.ll = a.ll + b.ll;
-    window_add.lw = a.lw + b.lw;
+  // The low bits of every field are added up in s07, where the stage has
+  // time to spare, and s08 adds the rest with the carry out of them.
+  localparam int LOW_BITS = 4;
+
+  function automatic logic carry_out(input logic [LOW_BITS-1:0] a, input logic [LOW_BITS-1:0] b);
+    logic [LOW_BITS:0] sum;
+    sum       = (LOW_BITS+1)'(a) + (LOW_BITS+1)'(b);
+    carry_out = sum[LOW_BITS];
+  endfunction
+
+  // the sum word with the count and the low bits of every field added up
+  function automatic window_t partial_sum(input window_pair_t x);
+    partial_sum                  = x[0];
+    partial_sum.n                = x[0].n + x[1].n;
+    partial_sum.l[LOW_BITS-1:0]  = x[0].l[LOW_BITS-1:0] + x[1].l[LOW_BITS-1:0];
+    partial_sum.w[LOW_BITS-1:0]  = x[0].w[LOW_BITS-1:0] + x[1].w[LOW_BITS-1:0];
+    partial_sum.r[LOW_BITS-1:0]  = x[0].r[LOW_BITS-1:0] + x[1].r[LOW_BITS-1:0];
+    partial_sum.g[LOW_BITS-1:0]  = x[0].g[LOW_BITS-1:0] + x[1].g[LOW_BITS-1:0];
+    partial_sum.b[LOW_BITS-1:0]  = x[0].b[LOW_BITS-1:0] + x[1].b[LOW_BITS-1:0];
+    partial_sum.ll[LOW_BITS-1:0] = x[0].ll[LOW_BITS-1:0] + x[1].ll[LOW_BITS-1:0];
+    partial_sum.lw[LOW_BITS-1:0] = x[0].lw[LOW_BITS-1:0] + x[1].lw[LOW_BITS-1:0];
+  endfunction
+
+  function automatic carry_in_t low_carries(input window_pair_t x);
+    low_carries.l  = carry_out(x[0].l[LOW_BITS-1:0], x[1].l[LOW_BITS-1:0]);
+    low_carries.w  = carry_out(x[0].w[LOW_BITS-1:0], x[1].w[LOW_BITS-1:0]);
+    low_carries.r  = carry_out(x[0].r[LOW_BITS-1:0], x[1].r[LOW_BITS-1:0]);
+    low_carries.g  = carry_out(x[0].g[LOW_BITS-1:0], x[1].g[LOW_BITS-1:0]);
+    low_carries.b  = carry_out(x[0].b[LOW_BITS-1:0], x[1].b[LOW_BITS-1:0]);
+    low_carries.ll = carry_out(x[0].ll[LOW_BITS-1:0], x[1].ll[LOW_BITS-1:0]);
+    low_carries.lw = carry_out(x[0].lw[LOW_BITS-1:0], x[1].lw[LOW_BITS-1:0]);
+  endfunction
+
+  function automatic window_t window_add(input window_t a, input window_t b, input carry_in_t carry);
+    window_add.n  = a.n;
+    window_add.l  = {a.l[16:LOW_BITS] + b.l[16:LOW_BITS] + (17-LOW_BITS)'(carry.l), a.l[LOW_BITS-1:0]};
+    window_add.w  = {a.w[16:LOW_BITS] + b.w[16:LOW_BITS] + (17-LOW_BITS)'(carry.w), a.w[LOW_BITS-1:0]};
+    window_add.r  = {a.r[16:LOW_BITS] + b.r[16:LOW_BITS] + (17-LOW_BITS)'(carry.r), a.r[LOW_BITS-1:0]};
+    window_add.g  = {a.g[16:LOW_BITS] + b.g[16:LOW_BITS] + (17-LOW_BITS)'(carry.g), a.g[LOW_BITS-1:0]};
+    window_add.b  = {a.b[16:LOW_BITS] + b.b[16:LOW_BITS] + (17-LOW_BITS)'(carry.b), a.b[LOW_BITS-1:0]};
+    window_add.ll = {a.ll[28:LOW_BITS] + b.ll[28:LOW_BITS] + (29-LOW_BITS)'(carry.ll), a.ll[LOW_BITS-1:0]};
+    window_add.lw = {a.lw[28:LOW_BITS] + b.lw[28:LOW_BITS] + (29-LOW_BITS)'(carry.lw), a.lw[LOW_BITS-1:0]};
   endfunction
 
   // ---------------------------------------------------------------
@@ -265,9 +309,17 @@ module hru_window_acc
     end
   endfunction
 
-  function automatic window_t without_count(input window_t a);
-    without_count   = a;
-    without_count.n = '0;
+  // the carry word after s07, which has no count field and no low bits
+  function automatic window_t unfinished(input window_t a);
+    unfinished                  = a;
+    unfinished.n                = '0;
+    unfinished.l[LOW_BITS-1:0]  = '0;
+    unfinished.w[LOW_BITS-1:0]  = '0;
+    unfinished.r[LOW_BITS-1:0]  = '0;
+    unfinished.g[LOW_BITS-1:0]  = '0;
+    unfinished.b[LOW_BITS-1:0]  = '0;
+    unfinished.ll[LOW_BITS-1:0] = '0;
+    unfinished.lw[LOW_BITS-1:0] = '0;
   endfunction
 
   localparam column_pair_t COLUMN_REACH   = column_reach();
@@ -277,8 +329,8 @@ module hru_window_acc
   localparam window_pair_t OLDER_REACH_1  = reach_six(WIDE_REACH, WIDE_REACH, WIDE_REACH);
   localparam window_pair_t SUM_REACH_0    = reach_four(OLDER_REACH_0, WIDE_REACH);
   localparam window_pair_t SUM_REACH_1    = reach_six(OLDER_REACH_1, WIDE_REACH, WIDE_REACH);
-  localparam window_t      CARRY_REACH_0  = without_count(SUM_REACH_0[1]);
-  localparam window_t      CARRY_REACH_1  = without_count(SUM_REACH_1[1]);
+  localparam window_t      CARRY_REACH_0  = unfinished(SUM_REACH_0[1]);
+  localparam window_t      CARRY_REACH_1  = unfinished(SUM_REACH_1[1]);
 
   localparam int COLUMN_KEPT  = count(WIDE'(COLUMN_REACH));
   localparam int PAIR_KEPT    = count(PAIR_REACH);
@@ -319,6 +371,7 @@ module hru_window_acc
 
   logic          complete_s07;
   window_t       partial_s07 [2];
+  carry_in_t     into_s07 [2];
   logic [CARRY_KEPT_0-1:0] carry_0_s07;
   logic [CARRY_KEPT_1-1:0] carry_1_s07;
   logic [119:0]  center_s07;
@@ -483,12 +536,12 @@ module hru_window_acc
   assign reduced_s06[0] = reduce_four(older_s06[0], widen_pair(column_s06[0]));
   assign reduced_s06[1] = reduce_six(older_s06[1], widen_pair(column_s06[0]), widen_pair(column_s06[1]));
 
-  // The pixel count is added up here, where the stage has time to spare,
-  // so the carry word is kept without a count field.
+  // The pixel count and the low bits of the other fields are added up
+  // here, so the carry word is kept without them.
   always_ff @(posedge clk_s07) begin
     for (int lane = 0; lane < 2; lane++) begin
-      partial_s07[lane]   <= reduced_s06[lane][0];
-      partial_s07[lane].n <= reduced_s06[lane][0].n + reduced_s06[lane][1].n;
+      partial_s07[lane] <= partial_sum(reduced_s06[lane]);
+      into_s07[lane]    <= low_carries(reduced_s06[lane]);
     end
     carry_0_s07 <= CARRY_KEPT_0'(gather(WIDE'(reduced_s06[0][1]), WIDE'(CARRY_REACH_0)));
     carry_1_s07 <= CARRY_KEPT_1'(gather(WIDE'(reduced_s06[1][1]), WIDE'(CARRY_REACH_1)));
@@ -500,7 +553,7 @@ module hru_window_acc
 
   always_ff @(posedge clk_s08) begin
     for (int lane = 0; lane < 2; lane++) begin
-      window_s08[lane] <= window_add(partial_s07[lane], carry_s07[lane]);
+      window_s08[lane] <= window_add(partial_s07[lane], carry_s07[lane], into_s07[lane]);
     end
     center_s08 <= center_s07;
   end

@@ -79,6 +79,17 @@ module hru_window_acc
   typedef column_t [1:0] column_pair_t;
   typedef window_t [1:0] window_pair_t;
 
+  // carries out of the low bits of each field, added in s08
+  typedef struct packed {
+    logic l;
+    logic w;
+    logic r;
+    logic g;
+    logic b;
+    logic ll;
+    logic lw;
+  } carry_in_t;
+
   function automatic pixel_t pixel(input logic [111:0] record, input logic usable);
     logic keep;
     keep     = usable & (record[111:108] == 4'd0);
@@ -172,16 +183,161 @@ module hru_window_acc
     widen_pair[1] = widen(a[1]);
   endfunction
 
-  function automatic window_t window_add(input window_t a, input window_t b);
-    window_add.n  = a.n + b.n;
-    window_add.l  = a.l + b.l;
-    window_add.w  = a.w + b.w;
-    window_add.r  = a.r + b.r;
-    window_add.g  = a.g + b.g;
-    window_add.b  = a.b + b.b;
-    window_add.ll = a.ll + b.ll;
-    window_add.lw = a.lw + b.lw;
+  // The low bits of every field are added up in s07, where the stage has
+  // time to spare, and s08 adds the rest with the carry out of them.
+  localparam int LOW_BITS = 4;
+
+  function automatic logic carry_out(input logic [LOW_BITS-1:0] a, input logic [LOW_BITS-1:0] b);
+    logic [LOW_BITS:0] sum;
+    sum       = (LOW_BITS+1)'(a) + (LOW_BITS+1)'(b);
+    carry_out = sum[LOW_BITS];
   endfunction
+
+  // the sum word with the count and the low bits of every field added up
+  function automatic window_t partial_sum(input window_pair_t x);
+    partial_sum                  = x[0];
+    partial_sum.n                = x[0].n + x[1].n;
+    partial_sum.l[LOW_BITS-1:0]  = x[0].l[LOW_BITS-1:0] + x[1].l[LOW_BITS-1:0];
+    partial_sum.w[LOW_BITS-1:0]  = x[0].w[LOW_BITS-1:0] + x[1].w[LOW_BITS-1:0];
+    partial_sum.r[LOW_BITS-1:0]  = x[0].r[LOW_BITS-1:0] + x[1].r[LOW_BITS-1:0];
+    partial_sum.g[LOW_BITS-1:0]  = x[0].g[LOW_BITS-1:0] + x[1].g[LOW_BITS-1:0];
+    partial_sum.b[LOW_BITS-1:0]  = x[0].b[LOW_BITS-1:0] + x[1].b[LOW_BITS-1:0];
+    partial_sum.ll[LOW_BITS-1:0] = x[0].ll[LOW_BITS-1:0] + x[1].ll[LOW_BITS-1:0];
+    partial_sum.lw[LOW_BITS-1:0] = x[0].lw[LOW_BITS-1:0] + x[1].lw[LOW_BITS-1:0];
+  endfunction
+
+  function automatic carry_in_t low_carries(input window_pair_t x);
+    low_carries.l  = carry_out(x[0].l[LOW_BITS-1:0], x[1].l[LOW_BITS-1:0]);
+    low_carries.w  = carry_out(x[0].w[LOW_BITS-1:0], x[1].w[LOW_BITS-1:0]);
+    low_carries.r  = carry_out(x[0].r[LOW_BITS-1:0], x[1].r[LOW_BITS-1:0]);
+    low_carries.g  = carry_out(x[0].g[LOW_BITS-1:0], x[1].g[LOW_BITS-1:0]);
+    low_carries.b  = carry_out(x[0].b[LOW_BITS-1:0], x[1].b[LOW_BITS-1:0]);
+    low_carries.ll = carry_out(x[0].ll[LOW_BITS-1:0], x[1].ll[LOW_BITS-1:0]);
+    low_carries.lw = carry_out(x[0].lw[LOW_BITS-1:0], x[1].lw[LOW_BITS-1:0]);
+  endfunction
+
+  function automatic window_t window_add(input window_t a, input window_t b, input carry_in_t carry);
+    window_add.n  = a.n;
+    window_add.l  = {a.l[16:LOW_BITS] + b.l[16:LOW_BITS] + (17-LOW_BITS)'(carry.l), a.l[LOW_BITS-1:0]};
+    window_add.w  = {a.w[16:LOW_BITS] + b.w[16:LOW_BITS] + (17-LOW_BITS)'(carry.w), a.w[LOW_BITS-1:0]};
+    window_add.r  = {a.r[16:LOW_BITS] + b.r[16:LOW_BITS] + (17-LOW_BITS)'(carry.r), a.r[LOW_BITS-1:0]};
+    window_add.g  = {a.g[16:LOW_BITS] + b.g[16:LOW_BITS] + (17-LOW_BITS)'(carry.g), a.g[LOW_BITS-1:0]};
+    window_add.b  = {a.b[16:LOW_BITS] + b.b[16:LOW_BITS] + (17-LOW_BITS)'(carry.b), a.b[LOW_BITS-1:0]};
+    window_add.ll = {a.ll[28:LOW_BITS] + b.ll[28:LOW_BITS] + (29-LOW_BITS)'(carry.ll), a.ll[LOW_BITS-1:0]};
+    window_add.lw = {a.lw[28:LOW_BITS] + b.lw[28:LOW_BITS] + (29-LOW_BITS)'(carry.lw), a.lw[LOW_BITS-1:0]};
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Bits that can be set
+  // ---------------------------------------------------------------
+
+  // Zero-extended fields leave bits of a carry-save word that are zero by
+  // construction, the top bits of a sum word and the low bits of a carry
+  // word. The reductions run once more on masks, where a sum bit can be set
+  // if any of its inputs can and a carry bit if two can, and the s06 and
+  // s07 registers keep only the bits that can be set.
+
+  localparam int WIDE = $bits(window_pair_t);
+
+  function automatic column_pair_t column_reach();
+    column_t row;
+    column_t first_sum;
+    column_t first_carry;
+    column_t second_sum;
+    column_t second_carry;
+
+    row             = extend('1);
+    first_sum       = row;
+    first_carry     = column_carry(row, row, row);
+    second_sum      = first_sum | first_carry | row;
+    second_carry    = column_carry(first_sum, first_carry, row);
+    column_reach[0] = second_sum | second_carry | row;
+    column_reach[1] = column_carry(second_sum, second_carry, row);
+  endfunction
+
+  function automatic window_pair_t window_reach(input window_t a, input window_t b, input window_t c);
+    window_reach[0] = a | b | c;
+    window_reach[1] = window_carry(a, b, c);
+  endfunction
+
+  function automatic window_pair_t reach_four(input window_pair_t x, input window_pair_t y);
+    window_pair_t first;
+
+    first      = window_reach(x[0], x[1], y[0]);
+    reach_four = window_reach(first[0], first[1], y[1]);
+  endfunction
+
+  function automatic window_pair_t reach_six(input window_pair_t x, input window_pair_t y, input window_pair_t z);
+    window_pair_t first;
+    window_pair_t second;
+
+    first     = window_reach(x[0], x[1], y[0]);
+    second    = window_reach(y[1], z[0], z[1]);
+    reach_six = reach_four(first, second);
+  endfunction
+
+  function automatic int count(input logic [WIDE-1:0] reach);
+    count = 0;
+    for (int i = 0; i < WIDE; i++)
+      count += int'(reach[i]);
+  endfunction
+
+  // the bits that reach marks, packed from bit 0 up, and back in place
+  function automatic logic [WIDE-1:0] gather(input logic [WIDE-1:0] value, input logic [WIDE-1:0] reach);
+    int kept;
+
+    gather = '0;
+    kept   = 0;
+    for (int i = 0; i < WIDE; i++) begin
+      if (reach[i]) begin
+        gather[kept] = value[i];
+        kept++;
+      end
+    end
+  endfunction
+
+  function automatic logic [WIDE-1:0] scatter(input logic [WIDE-1:0] bits, input logic [WIDE-1:0] reach);
+    int kept;
+
+    scatter = '0;
+    kept    = 0;
+    for (int i = 0; i < WIDE; i++) begin
+      if (reach[i]) begin
+        scatter[i] = bits[kept];
+        kept++;
+      end
+    end
+  endfunction
+
+  // the carry word after s07, which has no count field and no low bits
+  function automatic window_t unfinished(input window_t a);
+    unfinished                  = a;
+    unfinished.n                = '0;
+    unfinished.l[LOW_BITS-1:0]  = '0;
+    unfinished.w[LOW_BITS-1:0]  = '0;
+    unfinished.r[LOW_BITS-1:0]  = '0;
+    unfinished.g[LOW_BITS-1:0]  = '0;
+    unfinished.b[LOW_BITS-1:0]  = '0;
+    unfinished.ll[LOW_BITS-1:0] = '0;
+    unfinished.lw[LOW_BITS-1:0] = '0;
+  endfunction
+
+  localparam column_pair_t COLUMN_REACH   = column_reach();
+  localparam window_pair_t WIDE_REACH     = widen_pair(COLUMN_REACH);
+  localparam window_pair_t PAIR_REACH     = reach_four(WIDE_REACH, WIDE_REACH);
+  localparam window_pair_t OLDER_REACH_0  = reach_six(PAIR_REACH, WIDE_REACH, WIDE_REACH);
+  localparam window_pair_t OLDER_REACH_1  = reach_six(WIDE_REACH, WIDE_REACH, WIDE_REACH);
+  localparam window_pair_t SUM_REACH_0    = reach_four(OLDER_REACH_0, WIDE_REACH);
+  localparam window_pair_t SUM_REACH_1    = reach_six(OLDER_REACH_1, WIDE_REACH, WIDE_REACH);
+  localparam window_t      CARRY_REACH_0  = unfinished(SUM_REACH_0[1]);
+  localparam window_t      CARRY_REACH_1  = unfinished(SUM_REACH_1[1]);
+
+  localparam int COLUMN_KEPT  = count(WIDE'(COLUMN_REACH));
+  localparam int PAIR_KEPT    = count(PAIR_REACH);
+  localparam int OLDER_KEPT_0 = count(OLDER_REACH_0);
+  localparam int OLDER_KEPT_1 = count(OLDER_REACH_1);
+  localparam int CARRY_KEPT_0 = count(WIDE'(CARRY_REACH_0));
+  localparam int CARRY_KEPT_1 = count(WIDE'(CARRY_REACH_1));
 
   // ---------------------------------------------------------------
   // Declarations
@@ -201,16 +357,26 @@ module hru_window_acc
   logic [119:0]  center_s05;
 
   logic          complete_s06;
+  logic [COLUMN_KEPT-1:0]  column_kept_s06 [2];
+  logic [PAIR_KEPT-1:0]    pair_kept_s06;
+  logic [COLUMN_KEPT-1:0]  odd_kept_s06;
+  logic [OLDER_KEPT_0-1:0] older_kept_0_s06;
+  logic [OLDER_KEPT_1-1:0] older_kept_1_s06;
+  logic [119:0]  center_s06;
+
   column_pair_t  column_s06 [2];
   window_pair_t  pair_sum_s06;
   column_pair_t  odd_s06;
   window_pair_t  older_s06 [2];
-  logic [119:0]  center_s06;
 
   logic          complete_s07;
   window_t       partial_s07 [2];
-  logic [$bits(window_t)-6:0] carry_s07 [2];
+  carry_in_t     into_s07 [2];
+  logic [CARRY_KEPT_0-1:0] carry_0_s07;
+  logic [CARRY_KEPT_1-1:0] carry_1_s07;
   logic [119:0]  center_s07;
+
+  window_t       carry_s07 [2];
 
   window_t       window_s08 [2];
 
@@ -330,22 +496,34 @@ module hru_window_acc
   // one token ahead, which leaves s07 only the newest columns to add.
   always_ff @(posedge clk_s06) begin
     for (int c = 0; c < 2; c++) begin
-      column_s06[c] <= column_reduce(pixel_s05[c]);
+      column_kept_s06[c] <= COLUMN_KEPT'(gather(WIDE'(column_reduce(pixel_s05[c])), WIDE'(COLUMN_REACH)));
     end
 
     if (line_start_s05) begin
-      pair_sum_s06     <= '0;
-      odd_s06      <= '0;
-      older_s06[0] <= '0;
-      older_s06[1] <= '0;
+      pair_kept_s06    <= '0;
+      odd_kept_s06     <= '0;
+      older_kept_0_s06 <= '0;
+      older_kept_1_s06 <= '0;
     end else begin
-      pair_sum_s06     <= reduce_four(widen_pair(column_s06[0]), widen_pair(column_s06[1]));
-      odd_s06      <= column_s06[1];
-      older_s06[0] <= reduce_six(pair_sum_s06, widen_pair(column_s06[0]), widen_pair(column_s06[1]));
-      older_s06[1] <= reduce_six(widen_pair(odd_s06), widen_pair(column_s06[0]), widen_pair(column_s06[1]));
+      pair_kept_s06    <= PAIR_KEPT'(gather(reduce_four(widen_pair(column_s06[0]), widen_pair(column_s06[1])), PAIR_REACH));
+      odd_kept_s06     <= column_kept_s06[1];
+      older_kept_0_s06 <= OLDER_KEPT_0'(gather(reduce_six(pair_sum_s06, widen_pair(column_s06[0]), widen_pair(column_s06[1])),
+                                               OLDER_REACH_0));
+      older_kept_1_s06 <= OLDER_KEPT_1'(gather(reduce_six(widen_pair(odd_s06), widen_pair(column_s06[0]), widen_pair(column_s06[1])),
+                                               OLDER_REACH_1));
     end
 
     center_s06 <= center_s05;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      column_s06[c] = column_pair_t'(scatter(WIDE'(column_kept_s06[c]), WIDE'(COLUMN_REACH)));
+    end
+    pair_sum_s06 = scatter(WIDE'(pair_kept_s06), PAIR_REACH);
+    odd_s06      = column_pair_t'(scatter(WIDE'(odd_kept_s06), WIDE'(COLUMN_REACH)));
+    older_s06[0] = scatter(WIDE'(older_kept_0_s06), OLDER_REACH_0);
+    older_s06[1] = scatter(WIDE'(older_kept_1_s06), OLDER_REACH_1);
   end
 
   // ---------------------------------------------------------------
@@ -358,20 +536,24 @@ module hru_window_acc
   assign reduced_s06[0] = reduce_four(older_s06[0], widen_pair(column_s06[0]));
   assign reduced_s06[1] = reduce_six(older_s06[1], widen_pair(column_s06[0]), widen_pair(column_s06[1]));
 
-  // The pixel count is added up here, where the stage has time to spare,
-  // so the carry word is kept without a count field.
+  // The pixel count and the low bits of the other fields are added up
+  // here, so the carry word is kept without them.
   always_ff @(posedge clk_s07) begin
     for (int lane = 0; lane < 2; lane++) begin
-      partial_s07[lane]   <= reduced_s06[lane][0];
-      partial_s07[lane].n <= reduced_s06[lane][0].n + reduced_s06[lane][1].n;
-      carry_s07[lane]     <= reduced_s06[lane][1][$bits(window_t)-6:0];
+      partial_s07[lane] <= partial_sum(reduced_s06[lane]);
+      into_s07[lane]    <= low_carries(reduced_s06[lane]);
     end
+    carry_0_s07 <= CARRY_KEPT_0'(gather(WIDE'(reduced_s06[0][1]), WIDE'(CARRY_REACH_0)));
+    carry_1_s07 <= CARRY_KEPT_1'(gather(WIDE'(reduced_s06[1][1]), WIDE'(CARRY_REACH_1)));
     center_s07 <= center_s06;
   end
 
+  assign carry_s07[0] = window_t'(scatter(WIDE'(carry_0_s07), WIDE'(CARRY_REACH_0)));
+  assign carry_s07[1] = window_t'(scatter(WIDE'(carry_1_s07), WIDE'(CARRY_REACH_1)));
+
   always_ff @(posedge clk_s08) begin
     for (int lane = 0; lane < 2; lane++) begin
-      window_s08[lane] <= window_add(partial_s07[lane], window_t'({5'd0, carry_s07[lane]}));
+      window_s08[lane] <= window_add(partial_s07[lane], carry_s07[lane], into_s07[lane]);
     end
     center_s08 <= center_s07;
   end

@@ -15,3 +15,4 @@ signoff_02,2026-12-25,34271d0,sign-off,20.5,0,7.3,0,0,66646,107490,"FAIL only on
 signoff_03,2026-12-25,b8af207,sign-off,18.8,0,8.1,0,0,66755,105478,"OPEN: mutants only (25/30); frozen RTL a8065e0; drop 2.09%"
 views_01,2026-12-26,e38622c,views,15.2,0,7.6,,,,,"netlist+SPEF+SDC in OpenSTA against sign-off: func SS setup 15.15 against 17.53 ps, FF hold 7.61 against 7.52 ps; Liberty port slacks within 0.5 ps of the netlist run (apb_sel 5.8 ps)"
 mutants_01,2026-12-26,d887490,mutants,,,,,,,,"27 of 30 and 19 of 20 caught; survivors 13, 23, 28, 105; bench SRAM model named for the macro"
+stage_02,2026-12-26,dd6c856,detailed route,15.1,0,8.1,0,0,44167,105664,"stage spread 66.9 to 55.6 ps; 158 constant flops removed, 2 stay (s17); s24/s25 shift split at 8; s07 adds the low 4 bits of each window sum"

@@ -62,9 +62,12 @@ coverage:
 # unconstrained endpoint or unmatched constraint, legal macros, a connected
 # grid, every net routed without violation, and no slack or electrical miss
 # that signoff/pending does not list.
+# It runs last in CI, mostly alone, so it takes more jobs.
+LAYOUT_CHECK_JOBS ?= 8
+
 layout-check: $(FINAL_DEF)
 	signoff run $(CONFIG) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack,electrical \
-	    -j $(SIGNOFF_JOBS) --out build/signoff/hru.layout
+	    -j $(LAYOUT_CHECK_JOBS) --out build/signoff/hru.layout
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)

@@ -437,10 +437,13 @@ module hru_solver (
   // s17 partial products of mX = mN * mC
   // ---------------------------------------------------------------
 
-  // wq takes mN * mS, the colors take mN * mD.
+  // wq takes mN * mS, the colors take mN * mD. The cofactor of wq ends in
+  // a zero, so its partial products are formed from the half and doubled.
 
-  logic [QUOTIENTS-1:0][26:0] part_x_low_s17;
-  logic [QUOTIENTS-1:0][26:0] part_x_high_s17;
+  logic [25:0]                part_w_low_s17;
+  logic [25:0]                part_w_high_s17;
+  logic [QUOTIENTS-1:1][26:0] part_x_low_s17;
+  logic [QUOTIENTS-1:1][26:0] part_x_high_s17;
   logic [QUOTIENTS-1:0][7:0]  shift_s17;
   logic                       top_p_s17;
   logic                       neg_s17;
@@ -449,13 +452,16 @@ module hru_solver (
   logic                       ratio_ok_s17;
 
   logic [QUOTIENTS-1:0][16:0] mant_n_s16;
-  logic [QUOTIENTS-1:0][17:0] cofactor_s16;
+  logic [QUOTIENTS-1:1][17:0] cofactor_s16;
   logic [QUOTIENTS-1:0][17:0] mant_n_full_s16;
 
   assign mant_n_s16 = {{mant_c_s16[2], 1'b0}, {mant_c_s16[1], 1'b0}, {mant_c_s16[0], 1'b0}, mant_w_s16};
 
+  logic [16:0]                cofactor_half_s16;
+
+  assign cofactor_half_s16 = {1'b1, mant_s_s16};
+
   always_comb begin
-    cofactor_s16[0] = {1'b1, mant_s_s16, 1'b0};
     for (int c = 1; c < QUOTIENTS; c++)
       cofactor_s16[c] = {1'b1, mant_d_s16};
     for (int q = 0; q < QUOTIENTS; q++)
@@ -463,7 +469,9 @@ module hru_solver (
   end
 
   always_ff @(posedge clk_math[17]) begin
-    for (int q = 0; q < QUOTIENTS; q++) begin
+    part_w_low_s17 <= 26'(cofactor_half_s16) * 26'(mant_n_full_s16[0][8:0]);
+    part_w_high_s17 <= 26'(cofactor_half_s16) * 26'(mant_n_full_s16[0][17:9]);
+    for (int q = 1; q < QUOTIENTS; q++) begin
       part_x_low_s17[q] <= 27'(cofactor_s16[q]) * 27'(mant_n_full_s16[q][8:0]);
       part_x_high_s17[q] <= 27'(cofactor_s16[q]) * 27'(mant_n_full_s16[q][17:9]);
     end
@@ -490,7 +498,8 @@ module hru_solver (
   logic [QUOTIENTS-1:0][35:0] prod_x_full_s17;
 
   always_comb begin
-    for (int q = 0; q < QUOTIENTS; q++)
+    prod_x_full_s17[0] = {35'(part_w_low_s17) + {part_w_high_s17, 9'd0}, 1'b0};
+    for (int q = 1; q < QUOTIENTS; q++)
       prod_x_full_s17[q] = 36'(part_x_low_s17[q]) + {part_x_high_s17[q], 9'd0};
   end
 

@@ -57,11 +57,16 @@ The masks follow the registers, so the flops that the constant ones fed went
 as well (the odd column copy, and the s06 and s07 words built from the pair
 sum). The window lost 240 flops and the design 255.
 
-The two s17 flops stay. Removing them as in s13 changes the s17 product
-lines, and the mutant drawn from those lines then falls on bit 3 of the high
-partial product of kR, which reaches the kept bits of mX only through a
-carry. No bench run showed it, and the caught count fell from 25 to 24 of
-30. The lines keep their frozen text until a test reaches such a bit.
+The two s17 flops were first left in place. Removing them as in s13 changes
+the s17 product lines, and the mutant drawn from those lines then falls on
+bit 3 of the high partial product of kR, which reaches the kept bits of mX
+only through a carry. No bench run of that time showed it, and the caught
+count fell from 25 to 24 of 30. A mutant is no reason to keep a cell, so
+they were removed afterwards in the same way as in s13 (wq's partial
+products are formed from the half cofactor and the sum doubled). With the
+bench's later Newton-carry windows and SRAM schedule check, the mutant run
+on that commit caught 27 of 30 (bar 26) and 19 of 20 in control (bar 14),
+the moved mutant among them (caught by ``test=backpressure``).
 
 On the final layout the unconstrained data pins are these two flops and 340
 SRAM pins. The 20 SRAM pins beyond the former 320 are the LL bit 1 of both

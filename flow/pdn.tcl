@@ -25,20 +25,30 @@ set_voltage_domain -name Core -power $power_net -ground $ground_net
 # ===============================================================
 
 # SRAM escapes climb from M4 to M5-M7 right beside the pin edge, so
-# no supply via stack below M8 may stand in a strip on either side of
-# it. A strip covers the macro row and its channel only, never the
-# band's rows. The grid is built whole and the stacks in the strips are
-# taken out afterwards. Blockages during pdngen would be simpler, but
-# they stop its channel repair once M8 is in the grid.
+# no supply via stack below M8 may stand in a strip along it. Over the
+# macro the strip is 6 um wide. On the channel side it is 1.2 um, and a
+# stack's center stays 2 um from the edge, because the channel rails
+# end 1.1 um from the edge and the SRAM hold buffers and pin drivers
+# crowd at those ends. Most escapes climb within the halo. A strip
+# covers the macro row and its channel only, never the band's rows. The
+# grid is built whole and the stacks in the strips are taken out
+# afterwards. Blockages during pdngen would be simpler, but they stop
+# its channel repair once M8 is in the grid.
 set strips {}
+set macro_reach   [expr {round($supply_keepout * $dbu)}]
+set channel_reach [expr {round($channel_keepout * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   set box [$inst getBBox]
-  set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
-  set reach [expr {round($supply_keepout * $dbu)}]
-  lappend strips [list [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]]
+  if {[$inst getOrient] in {R0 MX}} {
+    set edge [$box xMin]
+    lappend strips [list [expr {$edge - $channel_reach}] [$box yMin] [expr {$edge + $macro_reach}] [$box yMax]]
+  } else {
+    set edge [$box xMax]
+    lappend strips [list [expr {$edge - $macro_reach}] [$box yMin] [expr {$edge + $channel_reach}] [$box yMax]]
+  }
 }
 
 # ===============================================================
@@ -59,6 +69,7 @@ foreach layer $rail_layers {
 set core_box    [$block getCoreArea]
 set core_left   [expr {[$core_box xMin] / double($dbu)}]
 set core_right  [expr {[$core_box xMax] / double($dbu)}]
+set core_width  [expr {$core_right - $core_left}]
 set finger_width [dict get $strap_width M8]
 set m8_pitch     [dict get $strap_pitch M8]
 foreach net [list $power_net $ground_net] \
@@ -71,105 +82,90 @@ foreach net [list $power_net $ground_net] \
   }
 }
 
-add_pdn_stripe -grid core -layer M9 -width [dict get $strap_width M9] \
-  -pitch [dict get $strap_pitch M9] -spacing [dict get $strap_spacing M9] \
-  -offset [dict get $strap_offset M9]
+# ---------------------------------------------------------------
+# M9 straps
+# ---------------------------------------------------------------
 
-# Straps by net, in um from the core's west edge.
-set m9_width   [dict get $strap_width M9]
-set m9_pitch   [dict get $strap_pitch M9]
-set m9_room    [expr {$m9_width + 2.8}]
-set core_width [expr {$core_right - $core_left}]
-set m9_straps  {}
-foreach net [list $power_net $ground_net] first [list [dict get $strap_offset M9] \
-        [expr {[dict get $strap_offset M9] + $m9_width + [dict get $strap_spacing M9]}]] {
-  for {set x $first} {$x + $m9_width / 2 <= $core_width} {set x [expr {$x + $m9_pitch}]} {
-    dict lappend m9_straps $net $x
-  }
-}
+# The straps alternate between the nets in one lattice, whose pitch and
+# offset are searched on the outline so that every rail end, at a
+# channel or at the core edge, has a stack of each net as near as
+# possible. Separate stripe definitions cannot place straps freely,
+# because pdngen drops a strap that comes within about 2 um of one from
+# another definition.
+set m9_width [dict get $strap_width M9]
+set m9_least [expr {[dict get $strap_pitch M9] / 2}]
+set m9_most  [expr {$m9_pitch_limit / 2}]
 
-# A pitch of the core width gives a single strap.
-proc add_m9_strap {net x reason} {
-  global m9_straps m9_width core_width
-  add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width \
-    -pitch $core_width -offset $x
-  dict lappend m9_straps $net $x
-  puts [format "pdn: extra M9 %s strap at %.3f um, %s" $net $x $reason]
-}
-
-# East rail ends more than the reach from their last strap get one
-# more strap of their net beside the core edge.
-foreach net [list $power_net $ground_net] {
-  if {$core_width - [lindex [dict get $m9_straps $net] end] > $rail_end_reach} {
-    add_m9_strap $net [expr {$core_width - [dict get $strap_offset M9]}] "east rail ends"
-  }
-}
-
-# Channel rails reach M9 only in the channel's middle, between the pin
-# edge strips. A net with no strap there gets one, as near the middle
-# as the other straps allow, since channel repair cannot add it once
-# M8 is in the grid.
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set box [$inst getBBox]
     lappend columns [list [expr {[$box xMin] / double($dbu) - $core_left}] \
-                          [expr {[$box xMax] / double($dbu) - $core_left}]]
+                          [expr {[$box xMax] / double($dbu) - $core_left}] \
+                          [expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}]]
   }
 }
 set columns [lsort -real -index 0 -unique $columns]
-set edges   [concat {{0.0 0.0}} $columns [list [list $core_width $core_width]]]
-set free_spans {}
-for {set index 1} {$index < [llength $edges]} {incr index} {
-  set left  [lindex $edges [expr {$index - 1}] 1]
-  set right [lindex $edges $index 0]
-  if {$right - $left < 2 * $macro_halo} {
+
+# Rail ends as {end limit direction}: the end, the nearest place for a
+# stack center and the way in from the end. Band rails end at the core
+# edges, channel rails at the halos.
+set rail_ends [list [list 0.0 [expr {$m9_width / 2}] 1] \
+                    [list $core_width [expr {$core_width - $m9_width / 2}] -1]]
+for {set index 1} {$index < [llength $columns]} {incr index} {
+  lassign [lindex $columns [expr {$index - 1}]] west_left west_right west_pins
+  lassign [lindex $columns $index] east_left east_right east_pins
+  if {$east_left - $west_right < 2 * $macro_halo} {
     continue
   }
-  foreach strip $strips {
-    set strip_left  [expr {[lindex $strip 0] / double($dbu) - $core_left}]
-    set strip_right [expr {[lindex $strip 2] / double($dbu) - $core_left}]
-    if {$strip_right > $left && $strip_left < $right} {
-      if {$strip_left <= $left} {
-        set left [expr {max($left, $strip_right)}]
-      } else {
-        set right [expr {min($right, $strip_left)}]
-      }
+  set west_end    [expr {$west_right + $macro_halo}]
+  set east_end    [expr {$east_left - $macro_halo}]
+  set pin_clear   [expr {$channel_keepout + $m9_width / 2}]
+  set stack_half  [expr {$cut_pitch * $stack_columns / 2}]
+  set west_limit  [expr {$west_pins eq "east" ? $west_right + $pin_clear : $west_end + $stack_half}]
+  set east_limit  [expr {$east_pins eq "west" ? $east_left - $pin_clear : $east_end - $stack_half}]
+  lappend rail_ends [list $west_end $west_limit 1] [list $east_end $east_limit -1]
+}
+
+# Distance from a rail end to the first strap of a net past its limit,
+# on the lattice offset + k * pitch whose even straps are VDD.
+proc strap_reach {end limit direction pitch offset parity} {
+  if {$direction > 0} {
+    set k [expr {int(ceil(($limit - $offset) / $pitch - 1e-9))}]
+    if {($k - $parity) % 2} {
+      incr k
+    }
+  } else {
+    set k [expr {int(floor(($limit - $offset) / $pitch + 1e-9))}]
+    if {($k - $parity) % 2} {
+      incr k -1
     }
   }
-  lappend free_spans [list $left $right]
+  return [expr {abs($offset + $k * $pitch - $end)}]
 }
-foreach span $free_spans {
-  lassign $span left right
-  set middle [expr {($left + $right) / 2}]
-  foreach net [list $power_net $ground_net] {
-    set covered 0
-    foreach x [dict get $m9_straps $net] {
-      if {$x - $m9_width / 2 >= $left && $x + $m9_width / 2 <= $right} {
-        set covered 1
+
+set best {}
+for {set pitch $m9_least} {$pitch <= $m9_most + 1e-9} {set pitch [expr {$pitch + 0.005}]} {
+  for {set offset [expr {$m9_width / 2}]} {$offset < $m9_width / 2 + 2 * $pitch} {set offset [expr {$offset + 0.01}]} {
+    set worst 0.0
+    foreach rail_end $rail_ends {
+      foreach parity {0 1} {
+        set worst [expr {max($worst, [strap_reach {*}$rail_end $pitch $offset $parity])}]
       }
     }
-    if {$covered} {
-      continue
+    if {$best eq "" || $worst < [lindex $best 0] - 1e-6} {
+      set best [list $worst $pitch $offset]
     }
-    set best ""
-    for {set x [expr {$left + $m9_width / 2}]} {$x + $m9_width / 2 <= $right} {set x [expr {$x + 0.08}]} {
-      set clear 1
-      foreach other [concat {*}[dict values $m9_straps]] {
-        if {abs($other - $x) < $m9_room} {
-          set clear 0
-        }
-      }
-      if {$clear && ($best eq "" || abs($x - $middle) < abs($best - $middle))} {
-        set best $x
-      }
-    }
-    if {$best eq ""} {
-      error [format "pdn: no room for a %s strap between %.2f and %.2f um" $net $left $right]
-    }
-    add_m9_strap $net [expr {round($best / 0.08) * 0.08}] [format "channel %.1f to %.1f um" $left $right]
   }
 }
+lassign $best m9_reach m9_pitch m9_offset
+set m9_pitch  [expr {round($m9_pitch * 1000) / 1000.0}]
+set m9_offset [expr {round($m9_offset * 100) / 100.0}]
+puts [format "pdn: M9 straps every %.3f um from %.2f um, rail ends within %.2f um of a strap of their net" \
+  $m9_pitch $m9_offset $m9_reach]
+
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $m9_pitch}] \
+  -spacing [expr {$m9_pitch - $m9_width}] -offset $m9_offset
 
 # M1 and M2 rails are joined along their whole length. A stack rises
 # from the M2 rail at every crossing of an M9 strap of its net. Its
@@ -258,6 +254,64 @@ foreach net [list $power_net $ground_net] {
 }
 if {$stacks_in_strips > 0} {
   error "pdn: $stacks_in_strips supply vias stand in SRAM pin edge strips"
+}
+
+# Every rail end has a stack of its net within the reach, and stacks
+# along a rail are at most twice the reach apart.
+set reach     [expr {round($rail_end_reach * $dbu)}]
+set top_rail  [lindex $rail_layers end]
+set end_worst 0
+set gap_worst 0
+set far_rails 0
+foreach net [list $power_net $ground_net] {
+  set rises [dict create]
+  set rails {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq $top_rail} {
+          lassign [$box getViaXY] x y
+          dict lappend rises $y $x
+        }
+      } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq $top_rail} {
+        lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail y left right
+    set stops {}
+    if {[dict exists $rises $y]} {
+      foreach x [lsort -integer [dict get $rises $y]] {
+        if {$x >= $left && $x <= $right} {
+          lappend stops $x
+        }
+      }
+    }
+    if {[llength $stops] == 0} {
+      incr far_rails
+      continue
+    }
+    set ends [expr {max([lindex $stops 0] - $left, $right - [lindex $stops end])}]
+    set gap 0
+    for {set index 1} {$index < [llength $stops]} {incr index} {
+      set gap [expr {max($gap, [lindex $stops $index] - [lindex $stops [expr {$index - 1}]])}]
+    }
+    set end_worst [expr {max($end_worst, $ends)}]
+    set gap_worst [expr {max($gap_worst, $gap)}]
+    if {$ends > $reach || $gap > 2 * $reach} {
+      incr far_rails
+    }
+  }
+}
+puts [format "pdn: rail ends up to %.2f um from a stack of their net, stacks up to %.2f um apart" \
+  [expr {$end_worst / double($dbu)}] [expr {$gap_worst / double($dbu)}]]
+if {$far_rails > 0} {
+  error "pdn: $far_rails rails run more than $rail_end_reach um past their last stack, or twice that between stacks"
 }
 
 # No supply wire may stand on a signal layer above the rails.

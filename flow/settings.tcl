@@ -91,12 +91,13 @@ set rail_layers       {M1 M2}
 set rail_width        0.018
 set strap_width       {M8 0.1  M9 1.6}
 set strap_pitch       {M8 10.8 M9 5.4}
-set strap_spacing     {M9 1.1}
-set strap_offset      {M8 5.4  M9 5.4}
+set strap_offset      {M8 5.4}
+set m9_pitch_limit    6.0
 set strap_fingers     6
 set stack_columns     4
-set rail_end_reach    10.8
+set rail_end_reach    4.8
 set supply_keepout    6.0
+set channel_keepout   1.2
 set cut_pitch         0.114
 
 # ===============================================================

@@ -73,7 +73,7 @@ def read_settings(path):
         name, _, value = line.partition("\t")
         settings[name] = value
     for name in ("core_utilization", "core_aspect", "core_width", "core_rows", "signal_layers", "clock_layers", "rail_layers",
-                 "strap_width", "macro_halo", "supply_keepout", "tech_lef", "cell_lefs", "sram_lef",
+                 "strap_width", "macro_halo", "supply_keepout", "channel_keepout", "tech_lef", "cell_lefs", "sram_lef",
                  "scan_chains_clk", "scan_chains_pclk", "async_inputs"):
         if name not in settings:
             fail_read(f"{path} sets no {name}")
@@ -288,6 +288,7 @@ def check_outline(layout, settings, synth_area, report):
 def check_srams(layout, srams, core, settings, report):
     halo = float(settings["macro_halo"])
     keepout = float(settings["supply_keepout"])
+    channel_keepout = float(settings["channel_keepout"])
     report.need(len(srams) == 10, f"{len(srams)} SRAMs placed, expected 10")
     middle = (core[1] + core[3]) / 2
     for sram in srams:
@@ -352,10 +353,12 @@ def check_srams(layout, srams, core, settings, report):
             continue
         for sram in srams:
             x0, y0, x1, y1 = sram["box"]
-            if abs(x - sram["edge"]) < keepout and y0 < y < y1:
+            inward = x - sram["edge"] if sram["side"] == "west" else sram["edge"] - x
+            if -channel_keepout < inward < keepout and y0 < y < y1:
                 inside += 1
                 break
-    report.need(inside == 0, f"{inside} supply vias below M8 stand within {keepout} um of an SRAM pin edge")
+    report.need(inside == 0, f"{inside} supply vias below M8 stand within {keepout} um of an SRAM pin edge "
+                             f"over the macro or {channel_keepout} um on the channel side")
     return channels, band
 
 

@@ -154,9 +154,11 @@ exactly these points and no others.
 
 The feed points follow one rule. Every vertical M9 strap of a net has a
 feed point every 50 um along it, at 25, 75, 125, 175, 225 and 275 um above
-the core's lower edge. Each net has an M9 strap every 5.4 um (VDD at
-5.4 + 5.4k um and VSS at 8.1 + 5.4k um from the core's west edge), so each
-net is fed every 5.4 um across the block and every 50 um along it.
+the core's lower edge. The straps of the two nets alternate in one lattice
+whose pitch and offset the layout flow sets on the outline. On the fixed
+outline VDD lies at 0.81 + 5.46k um and VSS at 3.54 + 5.46k um from the
+core's west edge (43 VDD and 42 VSS straps), so each net is fed every
+5.46 um across the block and every 50 um along it.
 
 The points of the routed layout are generated from its DEF into the sign-off
 configuration's feed-point file, and sign-off checks that the committed list

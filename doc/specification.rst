@@ -770,8 +770,11 @@ column 2 also carries the APB and reset pins, 607 in all (59%). M6 gives
 1,312 horizontal tracks over the 84 um height, against the 523 steps back
 from the channel (40%).
 
-No supply via stack is placed within 6 um of a pin edge, on the macro or on
-the channel side, so the escapes' M4 to M6 vias have a clear strip.
+No supply via stack below M8 is placed within 6 um of a pin edge on the
+macro side, so the escapes' M5 to M6 vias have a clear strip there. On the
+channel side the strip is 1.2 um wide and a stack's center stays 2 um from
+the edge, because the channel rails end at the halo and need a stack near
+their ends (section 8.1). Most escapes climb from M4 to M5 within the halo.
 
 Channel rows are at least 14 um wide, so every row gets its taps. Soft
 blockages keep the placer's logic out of the channels, which then take only
@@ -839,15 +842,17 @@ free for signals apart from the via stacks.
 
 The grid is listed below (core coordinates).
 
-=======  ===========  =======  ========  ==========================================
-Layer    Direction    Width    Pitch     Position
-=======  ===========  =======  ========  ==========================================
-M1, M2   horizontal   18 nm    0.54 um   followpins on every row boundary
-M8       horizontal   6 x 0.1  10.8 um   VDD group at y = 5.4 + 10.8k, VSS
-                      um                 group at y = 10.8 + 10.8k
-M9       vertical     1.6 um   5.4 um    VDD at x = 5.4 + 5.4k, VSS at
-                                         x = 8.1 + 5.4k
-=======  ===========  =======  ========  ==========================================
+=======  ===========  =======  ============  ==========================================
+Layer    Direction    Width    Pitch         Position
+=======  ===========  =======  ============  ==========================================
+M1, M2   horizontal   18 nm    0.54 um       followpins on every row boundary
+M8       horizontal   6 x 0.1  10.8 um       VDD group at y = 5.4 + 10.8k, VSS
+                      um                     group at y = 10.8 + 10.8k
+M9       vertical     1.6 um   5.4 to 6.0    VDD and VSS alternating, lattice set
+                               um a net      on the outline; on the fixed outline
+                                             VDD at x = 0.81 + 5.46k, VSS at
+                                             x = 3.54 + 5.46k
+=======  ===========  =======  ============  ==========================================
 
 Each M8 strap is a group of six 0.1 um fingers, 0.27 um apart, that lie in
 the gaps between rails and touch none. A solid 1.6 um strap on M8 lies over
@@ -855,14 +860,16 @@ rails of both nets, since M8 runs parallel to them, and would cut the other
 net's via stacks. The fingers let every rail rise to M9 between them, and
 they join M9 at every crossing of their net.
 
-The M9 straps of the two nets are 1.1 um apart, just over the 1.0 um that
-the rules ask between long M9 edges. A strap is placed only where its whole
-width lies inside the core. The routed outline (231.0 x 288.6 um) then has 42
-straps of each net on M9, and 27 VDD and 26 VSS groups on M8. Every rail end
-lies within 8.1 um of a strap of its net. Where a rail end would lie more
-than 10.8 um from one on another outline, or a channel's middle has no M9
-strap of a net, the grid adds a strap of that net, since channel repair
-cannot add one once M8 is in the grid.
+The M9 straps form one lattice in which the nets alternate. Straps of the
+two nets are at least 1.1 um apart, just over the 1.0 um that the rules ask
+between long M9 edges, so a net has a strap every 5.4 um or more. The flow
+picks the lattice's pitch, up to 6.0 um a net, and its offset so that every
+rail end, at a channel or at a core edge, has a stack of each net as near as
+possible, and it fails when a rail end lies more than 4.8 um from a stack of
+its net or two stacks along a rail are more than 9.6 um apart. The fixed
+outline (core 231.066 x 288.900 um) gets a strap every 2.73 um from
+x = 0.81 um, 43 of VDD and 42 of VSS, and every rail end lies within 4.7 um
+of a stack of its net. The M8 groups are unchanged.
 
 Every rail rises from M2 to each M9 strap of its net that crosses it, so a
 rail meets a stack of its net every 5.4 um. A stack holds at most four cuts
@@ -872,11 +879,12 @@ every crossing of the same net.
 
 Each SRAM has 110 VDD and 110 VSS straps on M4 (0.096 um wide, 0.768 um
 pitch), which run across the whole macro. They are joined to every M9 strap
-of their net that crosses the macro by stacks from M4 to M9. No stack below
-M8 is placed within 6 um of an SRAM pin edge over the macro rows and their
-channels (section 7.3). The band's rows keep every stack. With the columns of
-section 7.2, every macro keeps at least four stack columns of each net outside
-those strips. Cut pitches on M6 to M9 are set explicitly, because the default
+of their net that crosses the macro by stacks from M4 to M9. Over the macro
+rows and their channels, no stack below M8 is placed within 6 um of an SRAM
+pin edge on the macro side, or with its center within 2 um of the edge on
+the channel side (section 7.3). The band's rows keep every stack. With the
+columns of section 7.2, every macro keeps at least four stack columns of each
+net outside those strips. Cut pitches on M6 to M9 are set explicitly, because the default
 via arrays there break the kit's via spacing rules.
 
 8.2 Static drop
@@ -904,10 +912,17 @@ The first grid, with rails on M1 alone and a stack of each net every
 at 116 mV (16.6%) worst on VDD, with an average of only 3.6 mV. The M1 rails
 are about 70 ohm/um, not the 27 ohm/um of the estimate, and the pin-edge
 keep-out strips reached into the band's edge rows and took their stacks.
-The grid of section 8.1, with rails on M1 and M2, a strap of each net every
-5.4 um and strips over the macro rows only, measured 7.5 mV (1.07%) on VDD
-and 8.5 mV (1.21%) on VSS at 112 mW (runs/pdn_02). The SRAM power in these
-figures rests on the macro's typical-only view and is an estimate.
+The next grid, with rails on M1 and M2, a strap of each net every 5.4 um
+and strips over the macro rows only, measured 7.5 mV (1.07%) on VDD
+and 8.5 mV (1.21%) on VSS at 112 mW (runs/pdn_02). That grid kept every
+stack 6 um from a pin edge on both sides, so the channel rails ran without a
+stack over their last 6 to 10 um, where the SRAM hold buffers and pin
+drivers are placed, and the drop followed placement: 1.08% at signoff_02 and
+2.09% at signoff_03. The grid of section 8.1 measured 5.8 mV (0.83%) on VDD
+and 10.3 mV (1.48%) on VSS at 113 mW on the layout of commit e38622c
+(runs/pdn_03). Its worst point is the VSS rail end at the mouth of channel C,
+4.1 um from its last stack. The SRAM power in these figures rests on the
+macro's typical-only view and is an estimate.
 
 9. Sign-off targets
 ===================

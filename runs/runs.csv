@@ -16,3 +16,4 @@ signoff_03,2026-12-25,b8af207,sign-off,18.8,0,8.1,0,0,66755,105478,"OPEN: mutant
 views_01,2026-12-26,e38622c,views,15.2,0,7.6,,,,,"netlist+SPEF+SDC in OpenSTA against sign-off: func SS setup 15.15 against 17.53 ps, FF hold 7.61 against 7.52 ps; Liberty port slacks within 0.5 ps of the netlist run (apb_sel 5.8 ps)"
 mutants_01,2026-12-26,d887490,mutants,,,,,,,,"27 of 30 and 19 of 20 caught; survivors 13, 23, 28, 105; bench SRAM model named for the macro"
 stage_02,2026-12-26,dd6c856,detailed route,15.1,0,8.1,0,0,44167,105664,"stage spread 66.9 to 55.6 ps; 158 constant flops removed, 2 stay (s17); s24/s25 shift split at 8; s07 adds the low 4 bits of each window sum"
+pdn_03,2026-12-26,c3a1208,power grid,15.0,0,7.0,0,0,,,"channel-side pin-edge strip 1.2 um; M9 lattice 2.73 um from 0.81 um set on the outline; rail ends within 4.7 um of a stack; signoff PASS grid ir drc: VDD 5.82 mV (0.83%), VSS 10.3 mV (1.48%) at 113 mW; worst at channel C mouth; drc on 144 of 720 windows; netlist of e38622c"

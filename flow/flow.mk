@@ -45,7 +45,7 @@ PLACE_INPUTS     := $(BUILD)/2_pdn.odb flow/settings.tcl flow/place.tcl flow/sca
                     $(FLOW_SDC) /opt/signoff/sdc.tcl
 
 CTS_INPUTS       := $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
-ROUTE_INPUTS     := $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+ROUTE_INPUTS     := $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl flow/extract.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
 
 $(BUILD)/1_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE

@@ -112,13 +112,18 @@ route_details
 # Extraction
 # ===============================================================
 
-# Both corners share the kit's one set of extraction rules.
-define_process_corner -ext_model_index 0 X
-
+# The routed layout is extracted as sign-off extracts it: by OpenROAD's
+# extractor, in a session of its own on a DEF, with the kit's rules and
+# cut resistances. The layout tool's own extractor reads about a tenth
+# more wire capacitance and no cut resistance. Both corners share the
+# one set of rules.
 proc extract {} {
+  set def  $::build_dir/5_route.extract.def
   set spef $::build_dir/5_route.spef
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    openroad -no_splash -threads $::thread_count -exit flow/extract.tcl > $::build_dir/5_route.extract.log 2>@1
+  file delete $def
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }

@@ -137,4 +137,8 @@ set route_setup_margin 10
 set route_repair_rounds 2
 set vt_recovery_margin 15
 set vt_recovery_steps {100 60 40 25}
+
+# resistance of one cut in ohms, the kit's via values, which sign-off
+# extracts with
+set cut_resistance    {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

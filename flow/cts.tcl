@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# cts.tcl    Clock tree, SRAM leaf buffers, repair at SS and FF
+# cts.tcl    Clock tree, SRAM branch, scan order, repair at SS and FF
 # ---------------------------------------------------------------
 
 source flow/settings.tcl
@@ -22,6 +22,33 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+source flow/scan.tcl
+
+# Buffers whose output reaches nothing, after loads were moved away
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr found
+      incr removed
+    }
+  }
+  puts "cts: $removed buffers without loads removed"
+}
+
 # ===============================================================
 # SRAM clock pins off the tree
 # ===============================================================
@@ -29,6 +56,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # The tree builder would put the macros on a tree of their own, clocked
 # well before the registers. Each macro clock pin is taken off its gate
 # for the build and hung behind a leaf buffer on that gate afterwards.
+# The gate is the driver of the macro's clock net, found by query, and
+# moves into the channel beside the leaf buffer once the tree stands.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -39,7 +69,30 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     error "cts: [$inst getName] has no clock"
   }
-  lappend sram_clocks [list $inst $net]
+  set gate ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock of [$inst getName] is not driven by a clock gate"
+  }
+
+  # leaf buffer place in the channel beside the clock pin, clear of the
+  # halo, and the gate next to it on the far side
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box  [$inst getBBox]
+  set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
+  set gate_width [[$gate getMaster] getWidth]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set leaf_x [expr {[$box xMin] - $halo - [$leaf_master getWidth]}]
+    set gate_x [expr {$leaf_x - $gate_width}]
+  } else {
+    set leaf_x [expr {[$box xMax] + $halo}]
+    set gate_x [expr {$leaf_x + [$leaf_master getWidth]}]
+  }
+  lappend sram_clocks [list $inst $net $gate $leaf_x $pin_y $gate_x]
   $pin disconnect
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
@@ -57,11 +110,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # SRAM leaf buffers
 # ===============================================================
 
-# The leaf buffer stands in the channel beside the clock pin, clear of
-# the macro's halo.
-set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 foreach entry $sram_clocks {
-  lassign $entry inst gate_net
+  lassign $entry inst gate_net gate leaf_x leaf_y gate_x
+  $gate setLocation $gate_x $leaf_y
+  $gate setPlacementStatus PLACED
   set pin   [$inst findITerm clk]
   set name  [$inst getName]
   set leaf_net [odb::dbNet_create $block "${name}__clk_leaf"]
@@ -70,23 +122,162 @@ foreach entry $sram_clocks {
   [$leaf findITerm A] connect $gate_net
   [$leaf findITerm Y] connect $leaf_net
   $pin connect $leaf_net
-
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set box   [$inst getBBox]
-  set halo  [expr {round(($macro_halo + 0.5) * $dbu)}]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set leaf_x [expr {[$box xMin] - $halo - [$leaf_master getWidth]}]
-  } else {
-    set leaf_x [expr {[$box xMax] + $halo}]
-  }
-  $leaf setLocation $leaf_x $pin_y
+  $leaf setLocation $leaf_x $leaf_y
   $leaf setPlacementStatus PLACED
 }
+detailed_placement
 
-# The gates stand in the band, up to 80 um from the far end of the pin
-# edge. Wires to the leaf buffers past the clock wire length limit get
-# buffers (none at the present size, where the limit is 174 um).
+# ===============================================================
+# SRAM branch
+# ===============================================================
+
+# Arrival at a pin, the latest over the corners
+proc pin_arrival {term} {
+  return [get_property [sta::db_to_sta_pin $term] arrival_max_rise]
+}
+
+proc clock_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+# Mean late arrival at the register clock pins of clk
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Arrival at a feed driver plus an estimate of the wire from it to the
+# gate, which grows with the square of the distance
+proc feed_arrival {driver gate_x gate_y} {
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($::dbu)}]
+  lassign $::sram_feed_wire linear square
+  return [expr {[pin_arrival $driver] + $linear * $distance + $square * $distance * $distance}]
+}
+
+# Nets of the buffer tree below the clock gate that feeds a net, without
+# the SRAM branches
+proc gated_tree_nets {net} {
+  set driver [clock_driver $net]
+  while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [clock_driver $net]
+  }
+  set nets {}
+  set level [list $net]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      lappend nets $net
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+            && ![string match *__clk_*_buffer [$inst getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  return $nets
+}
+
+# Each macro gate is fed by a buffer of its own, which drives the long
+# wire into the channel, so that no net of the tree carries that wire.
+# The buffer stands beside the driver of its feed: the net of the gated
+# tree whose arrival, plus the buffer, the wire, the gate and the leaf
+# buffer, lands nearest the register mean at SS, the tree target of the
+# SRAM pins. The feeds that the wire estimate ranks best are each tried
+# and timed with each clock buffer size, and the best is kept.
+proc try_feed {buffer net pin master} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster $master
+  $buffer setLocation {*}[[[clock_driver $net] getInst] getLocation]
+  estimate_parasitics -placement
+  return [pin_arrival $pin]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+set sram_target [register_mean_arrival]
+puts [format "cts: SRAM clock target %.1f ps, the register mean at SS" $sram_target]
+
+set feed_master [[ord::get_db] findMaster $clock_feed_buffer]
+foreach entry $sram_clocks {
+  lassign $entry inst gate_net gate
+  set name       [$inst getName]
+  set clock_term [$gate findITerm CLK]
+  set pin        [$inst findITerm clk]
+  set tree_net   [$clock_term getNet]
+
+  set buffer [odb::dbInst_create $block $feed_master "${name}__clk_feed_buffer"]
+  set feed   [odb::dbNet_create $block "${name}__clk_feed"]
+  $feed setSigType CLOCK
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $feed
+  $clock_term disconnect
+  $clock_term connect $feed
+
+  set start_late [try_feed $buffer $tree_net $pin $feed_master]
+  lassign [$gate getLocation] gate_x gate_y
+  set offset [expr {$start_late - [feed_arrival [clock_driver $tree_net] $gate_x $gate_y]}]
+  set ranked {}
+  foreach net [gated_tree_nets $tree_net] {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set guess [expr {[feed_arrival $driver $gate_x $gate_y] + $offset}]
+    lappend ranked [list [expr {abs($guess - $sram_target)}] $net]
+  }
+  set best [list $tree_net $feed_master]
+  set best_late $start_late
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_feed_trials - 1}]] {
+    foreach master_name $clock_buffers {
+      set master [[ord::get_db] findMaster $master_name]
+      set late [try_feed $buffer [lindex $item 1] $pin $master]
+      if {abs($late - $sram_target) < abs($best_late - $sram_target)} {
+        set best [list [lindex $item 1] $master]
+        set best_late $late
+      }
+    }
+  }
+  lassign $best net master
+  try_feed $buffer $net $pin $master
+  puts [format "cts: %s clock %.1f ps, %.1f ps from its own leaf net" $name $best_late $start_late]
+}
+
+remove_idle_buffers
+estimate_parasitics -placement
+
+foreach entry $sram_clocks {
+  lassign $entry inst gate_net gate
+  set buffer [$block findInst "[$inst getName]__clk_feed_buffer"]
+  puts [format "cts: %s clock %.1f ps, fed from %s" [$inst getName] \
+          [pin_arrival [$inst findITerm clk]] [[[$buffer findITerm A] getNet] getName]]
+}
+
+# Wires to the leaf buffers and gates past the clock wire length limit
+# get buffers.
 repair_clock_nets
 detailed_placement
 
@@ -107,6 +298,164 @@ if {$far_leaves > 0} {
 }
 
 # ===============================================================
+# Scan chains along the tree
+# ===============================================================
+
+# Registers on one leaf net share their clock edge, so a shift path
+# between them needs no hold buffer. Once the tree is built, the
+# registers of each leaf net are taken together: leaf nets in a
+# serpentine of their centers, and the registers of each in the
+# direction of their strip.
+proc scan_leaf_order {insts strip} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set column [expr {int($sum_x / [llength $members] / ($strip * $dbu))}]
+    set rank   [expr {$sum_y / [llength $members]}]
+    lappend keyed [list $column [expr {$column % 2 ? -$rank : $rank}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set column [lindex $item 0]
+    set members {}
+    foreach inst [lindex $item 2] {
+      lassign [$inst getLocation] x y
+      lappend members [list [expr {$column % 2 ? -$y : $y}] $x $inst]
+    }
+    foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+      lappend ordered [lindex $member 2]
+    }
+  }
+  return $ordered
+}
+
+# Net that feeds a chain's first register: the scan input port's net,
+# or the output of the buffers and inverter pairs behind the port.
+proc scan_head_net {port} {
+  set net [scan_port_net $port]
+  while {1} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+proc scan_head_flop {net} {
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      return [$term getInst]
+    }
+  }
+  error "scan: [$net getName] feeds no scan input"
+}
+
+# Register that drives a scan output port through buffers and inverters
+proc scan_tail_flop {port} {
+  set net [scan_port_net $port]
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      error "scan: $port has no driving register"
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The first and last register of each chain stay, so the paths from and
+# to the scan ports keep their length. The others are cut into chains
+# again in the order of the leaf nets.
+proc scan_restitch_by_leaf {} {
+  global scan_chains_clk scan_chains_pclk scan_strip_width
+  set block [ord::get_db_block]
+  set chain_count [expr {$scan_chains_clk + $scan_chains_pclk}]
+
+  set heads {}
+  set firsts {}
+  set lasts {}
+  set ends {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set head [scan_head_net "scan_in\[$index\]"]
+    lappend heads  $head
+    lappend firsts [scan_head_flop $head]
+    lappend lasts  [scan_tail_flop "scan_out\[$index\]"]
+    dict set ends [[lindex $firsts end] getName] 1
+    dict set ends [[lindex $lasts end] getName] 1
+  }
+
+  set domains [dict create clk {} pclk {}]
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+      if {![dict exists $ends [$inst getName]]} {
+        dict lappend domains [scan_flop_root $inst] $inst
+      }
+    }
+  }
+
+  set chain_index 0
+  set shared 0
+  set links 0
+  foreach {clock count} [list clk $scan_chains_clk pclk $scan_chains_pclk] {
+    set ordered [scan_leaf_order [dict get $domains $clock] $scan_strip_width]
+    set total   [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+      set begin [expr {$part * $total / $count}]
+      set end   [expr {($part + 1) * $total / $count - 1}]
+      set chain [concat [list [lindex $firsts $chain_index]] [lrange $ordered $begin $end] \
+                   [list [lindex $lasts $chain_index]]]
+      set previous [lindex $heads $chain_index]
+      set previous_leaf ""
+      foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf eq $previous_leaf} {
+          incr shared
+        }
+        set previous_leaf $leaf
+        incr links
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]__qn"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      incr chain_index
+    }
+  }
+  puts "scan: chains stitched again along the tree, $shared of $links shift paths within one leaf net"
+}
+
+scan_restitch_by_leaf
+remove_idle_buffers
+
+# ===============================================================
 # Constraints behind the tree
 # ===============================================================
 
@@ -115,12 +464,13 @@ if {$far_leaves > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# The SRAM clock pins take a larger hold uncertainty than the clock, so
-# that hold repair pads the paths into the macros further (see the route
-# stage). A pin's uncertainty replaces its clock's.
-foreach entry $sram_clocks {
-  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins "[[lindex $entry 0] getName]/clk"]
+# hold margin on top of the constraints' hold uncertainty
+set sdc_file [open $::env(FLOW_SDC)]
+if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)} [read $sdc_file] -> hold_uncertainty]} {
+  error "cts: $::env(FLOW_SDC) sets no hold uncertainty"
 }
+close $sdc_file
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] [all_clocks]
 estimate_parasitics -placement
 
 # ===============================================================
@@ -134,7 +484,7 @@ estimate_parasitics -placement
 # hold repair in LVT and RVT only
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 detailed_placement

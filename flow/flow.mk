@@ -44,7 +44,7 @@ PDN_INPUTS       := $(BUILD)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(BUILD)/2_pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl \
                     $(FLOW_SDC) /opt/signoff/sdc.tcl
 
-CTS_INPUTS       := $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+CTS_INPUTS       := $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl flow/scan.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 ROUTE_INPUTS     := $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl flow/extract.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
 

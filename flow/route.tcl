@@ -26,21 +26,17 @@ set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 # Constraints
 # ===============================================================
 
-# The SRAM clock pins take a larger hold uncertainty than the clock, so
-# that hold repair pads the paths into the macros further. Their view is
-# typical only, and the flow's timing of them has read several ps more
-# hold slack than sign-off. A pin's uncertainty replaces its clock's.
+# The hold margin is added to the constraints' hold uncertainty.
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  set sram_clocks {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $::sram_master} {
-      lappend sram_clocks [get_pins "[$inst getName]/clk"]
-    }
+  set file [open $::env(FLOW_SDC)]
+  if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)} [read $file] -> uncertainty]} {
+    error "route: $::env(FLOW_SDC) sets no hold uncertainty"
   }
-  set_clock_uncertainty -hold $::sram_hold_uncertainty $sram_clocks
+  close $file
+  set_clock_uncertainty -hold [expr {$uncertainty + $::hold_margin}] [all_clocks]
 }
 
 read_constraints
@@ -73,7 +69,7 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $route_setup_margin
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 detailed_placement
@@ -182,7 +178,7 @@ proc net_pins {} {
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set hold_slack [sta::worst_slack -min]
   set violations [limit_violations]
-  if {$violations == 0 && $hold_slack >= $hold_margin && [sta::worst_slack -max] >= $route_setup_margin} {
+  if {$violations == 0 && $hold_slack >= 0 && [sta::worst_slack -max] >= $route_setup_margin} {
     break
   }
   puts "route: repair round $round"
@@ -197,7 +193,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set_dont_use $dont_use_cells
   repair_timing -setup -setup_margin $route_setup_margin
   set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_repair_margin
   unset_dont_use $slvt_cells
   set_dont_use $dont_use_cells
   detailed_placement

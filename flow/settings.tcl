@@ -118,12 +118,24 @@ set clock_wire_layer  M5
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_feed_buffer BUFx4_ASAP7_75t_L
 set clock_cluster_size 24
 set sram_leaf_reach   20.0
-set hold_margin       5
 
-# replaces the clock's 8 ps of hold uncertainty at the SRAM clock pins
-set sram_hold_uncertainty 23
+# SRAM gate feeds tried, and the wire estimate that ranks them, in ps
+# per um and per um squared, fitted on trial feeds
+set sram_feed_trials  12
+set sram_feed_wire    {0.7 0.004}
+
+# The flow extracts as sign-off does, and on one layout its timer read
+# hold at most 0.9 ps and setup at most 0.1 ps better than sign-off's at
+# any end, SRAM pins included. Each margin covers that and no more.
+set hold_margin       1
+
+# At a margin of zero or more the hold repair also pads every end that
+# meets hold narrowly, which no check asks for. It therefore runs just
+# under zero, and the hold margin is added to the clocks' uncertainty.
+set hold_repair_margin -0.01
 
 # ===============================================================
 # Routing and fill
@@ -133,7 +145,7 @@ set route_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set route_bottom      M2
 set route_top         M7
 set route_slack_floor 20
-set route_setup_margin 10
+set route_setup_margin 1
 set route_repair_rounds 2
 set vt_recovery_margin 15
 set vt_recovery_steps {100 60 40 25}

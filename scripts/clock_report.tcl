@@ -10,6 +10,7 @@ set mode       [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : [fi
 set port_ps    30.0
 set insertion_ps 350.0
 set leaf_um    20.0
+set sram_ps    30.0
 set failures   {}
 
 if {[llength $corners] != 1} {
@@ -152,6 +153,7 @@ foreach clock [all_clocks] {
 
   set latencies {}
   set register_latencies {}
+  set sram_latencies {}
   set early_min ""
   set late_max ""
   foreach pin $sinks {
@@ -169,7 +171,9 @@ foreach clock [all_clocks] {
     set late [expr {$late - $rise}]
     set middle [expr {($early + $late) / 2.0}]
     dict set latencies [get_full_name $pin] $middle
-    if {!$is_macro} {
+    if {$is_macro} {
+      dict set sram_latencies [get_full_name $pin] $middle
+    } else {
       dict set register_latencies [string map {\\ ""} [get_full_name $instance]] $middle
     }
     if {$early_min eq "" || $early < $early_min} { set early_min $early }
@@ -202,6 +206,20 @@ foreach clock [all_clocks] {
   if {$port_count == 0 && $clock_name eq "clk"} {
     lappend failures "no port register found on clk"
   }
+  # SRAM clock pins against the register mean
+  set sram_off 0.0
+  set sram_worst ""
+  dict for {name middle} $sram_latencies {
+    set off [expr {$middle - $mean}]
+    if {abs($off) >= abs($sram_off)} {
+      set sram_off $off
+      set sram_worst $name
+    }
+    if {abs($off) > $sram_ps} {
+      lappend failures [format "%s SRAM clock pin %s arrives %.1f ps from the register mean" $clock_name $name $off]
+    }
+  }
+
   # The cap protects the root gate's enable, which is launched by a
   # register, so it binds the registers' arrival and not the macro pins'.
   set register_late [tcl::mathfunc::max {*}[dict values $register_latencies]]
@@ -217,6 +235,12 @@ foreach clock [all_clocks] {
   puts [format "FIGURE port_register_offset_%s_ps %.1f" $tag $port_off]
   if {$port_worst ne ""} {
     puts "NOTE $clock_name port register furthest from the mean: $port_worst"
+  }
+  if {$sram_worst ne ""} {
+    puts [format "FIGURE sram_clock_offset_%s_ps %.1f" $tag $sram_off]
+    puts "NOTE $clock_name SRAM clock pin furthest from the mean: $sram_worst"
+  } elseif {$clock_name eq "clk"} {
+    lappend failures "no SRAM clock pin found on clk"
   }
 }
 puts [format "FIGURE clock_slew_worst_%s_%s_ps %.1f" $mode $corner $worst_slew]

@@ -582,6 +582,7 @@ Port register arrival              within 30 ps of the mean register arrival
 Clock slew at clock pins           60 ps at most at the typical corner
 Insertion delay of ``clk``         350 ps at most at SS at every register
                                    (section 6.6)
+SRAM clock pin arrival             within 30 ps of the mean register arrival
 SRAM leaf buffer                   within 20 um of the macro clock pin
 SRAM pin hold                      about 50 ps at every corner, met by
                                    buffers in the channel rows
@@ -597,6 +598,19 @@ This is why the free-running branch carries two always-enabled gates.
 A band leaf net of about 90 um and 25 fF on M5 gives a slew near 125 ps
 at an SRAM clock pin (an estimate from the wire's RC). The leaf buffer within
 20 um brings it under the 60 ps bar.
+
+The SRAM clock pins are timed to the mean register arrival, with no offset.
+With the pins 82 to 129 ps late at SS, the read paths (clock to ``rd_out``
+to the s04 registers) still had 209 ps of setup slack at SS, so they need no
+early clock. The write, address and enable paths see the 50 ps hold time of
+the macro view, and every picosecond of lateness costs them a picosecond of
+hold padding. At that lateness they carried 1,205 hold buffers, up to eight
+on one path. At the mean, the same paths meet hold at FF with 5 buffers and
+keep 94 ps of setup slack at SS, and the read paths have 304 ps. An early
+offset would take setup from the write paths and save almost no padding. The
+tolerance is that of the port registers, which the write paths at FF absorb
+with a few buffers. The figures are those of sign-off's parasitics on the
+layouts before and after the change (run records cts_02 and hold_01).
 
 6.6 Port budgets
 ----------------

@@ -7,7 +7,9 @@ CHECK_DIR     := $(BUILD)/checks
 
 # The routed database wins once it exists.
 CHECK_DB      ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/3_place.odb)
-CHECK_SPEF    ?=
+# The routed database is read with the flow's own extraction, which is made
+# as sign-off makes its own. Other databases get placement estimates.
+CHECK_SPEF    ?= $(if $(filter $(BUILD)/final.odb,$(CHECK_DB)),$(BUILD)/5_route.spef)
 CLOCK_MODES   ?= func shift
 CLOCK_CORNERS ?= SS TT FF
 

@@ -74,6 +74,12 @@ what   = "unread_input"
 names  = ["apb_wdata[30]", "apb_wdata[31]"]
 reason = "no register has a field in bits 31:30, and bits outside the fields are ignored on write (Leopon-HRU Interface Specification, section 3)"
 
+# nor in the top bit of a read
+[[allow]]
+what   = "constant_output"
+names  = ["apb_rdata[31]"]
+reason = "no register has a field in bit 31 and the ID word has it clear, so reads return 0 there (Leopon-HRU Interface Specification, section 3)"
+
 # ===============================================================
 # Macros
 # ===============================================================

@@ -414,7 +414,11 @@ proc scan_restitch_by_leaf {} {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       [$inst findITerm SI] disconnect
       if {![dict exists $ends [$inst getName]]} {
-        dict lappend domains [scan_flop_root $inst] $inst
+        set root [scan_flop_root $inst]
+        if {![dict exists $domains $root]} {
+          error "cts: scan flop [$inst getName] is clocked from $root, neither clk nor pclk"
+        }
+        dict lappend domains $root $inst
       }
     }
   }

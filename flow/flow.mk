@@ -195,8 +195,10 @@ views: $(VIEWS)
 # Floorplan and scan check
 # ===============================================================
 
-floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(BUILD)/synth.v \
+# The clock tree stage stitches the chains again, so they are checked on
+# the routed layout.
+floorplan-check: $(PLACED_DEF) $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains-def $(FINAL_DEF) --netlist $(BUILD)/synth.v \
 	    --settings flow/settings.tcl
 
 # The check must fail on a layout with a pixel input moved to the east edge.

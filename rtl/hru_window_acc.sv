@@ -185,7 +185,7 @@ module hru_window_acc
 
   // The low bits of every field are added up in s07, where the stage has
   // time to spare, and s08 adds the rest with the carry out of them.
-  localparam int LOW_BITS = 4;
+  localparam int LOW_BITS = 3;
 
   function automatic logic carry_out(input logic [LOW_BITS-1:0] a, input logic [LOW_BITS-1:0] b);
     logic [LOW_BITS:0] sum;

@@ -8,7 +8,11 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R17 were raised against the architecture and C1 to C6
 against the specification. The changes that the specification makes to the
 architecture were then reviewed in the same way, by working cases through the
-changed plan alone, and gave A1 to A4. Each was fixed in the plan.
+changed plan alone, and gave A1 to A4. Each was fixed in the plan. The
+changes made during closure (the SRAM clock arrival, the scan order along
+the leaf nets, the hold margin, the fixed outline, the power grid's lattice,
+the stage moves and constant registers in the RTL, and the bench's SRAM
+model) were reviewed in the same way and gave B1 to B9.
 
 The table below gives each finding's failing case, its severity, the fix and
 the test or run that covers it. Tests are runs of the top-level testbench,
@@ -243,6 +247,83 @@ Specification is named.
      - The latency counts from the edge at which the completing token (pair,
        pad or flush slot) enters the input register (section 2.3).
      - workload (latency checked on every pixel, borders included)
+
+The findings of the review of the closure changes are listed below in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - ``apb_rdata[31]``, now tied low since no register has a field there,
+       is a constant output that the sign-off structure check rejects.
+     - serious
+     - Listed as an allowed constant output with its reason in the sign-off
+       configuration.
+     - sign-off ``structure``
+   * - B2
+     - The clock report extracted the routed layout with the layout tool's
+       own extractor, which reads the SRAM pin offset about half as large
+       as sign-off's parasitics (9.5 against 19.0 ps at ``u_slot2_hi``), so
+       a pin 21 to 30 ps off would pass it.
+     - major
+     - The own checks read the routed layout with the flow's extraction,
+       which is made as sign-off's (runs/extract_01).
+     - clock report, stage slack
+   * - B3
+     - Sections 6.5 and 7.3 still asked for about five hold buffers on each
+       SRAM input, where the layout with the pins at the mean holds 5 in
+       all.
+     - major
+     - Both sections give the measured figure (run hold_01).
+     - documents
+   * - B4
+     - Sections 7.2 to 7.5 gave the starting outline's columns, channels and
+       pins (``clk`` at 94.0 um against 98.9 um in the layout).
+     - major
+     - The sections give the fixed outline's figures from the placed layout.
+     - floorplan check
+   * - B5
+     - The floorplan check held the netlist's utilization within 0.01 of
+       0.62 on the fixed outline, so a netlist 750 um2 smaller would fail it
+       with the outline correct.
+     - minor
+     - The check holds the outline to its fixed size and bounds the
+       utilization from above only.
+     - floorplan check
+   * - B6
+     - The floorplan check read the chains of the placed layout, which the
+       clock tree stage stitches again, and the restitch would leave a scan
+       flop of an unknown clock root unstitched without an error.
+     - minor
+     - The check reads the chains of the routed layout, and the restitch
+       stops on such a flop.
+     - floorplan check, scan-sim
+   * - B7
+     - The bench's SRAM model cleared its array at time 0, which overrides
+       the random and all-ones fill of the gate-level runs, so stale contents
+       were never read in them.
+     - minor
+     - The model no longer clears its array.
+     - sign-off ``gatesim``
+   * - B8
+     - Section 8 named the wrong commit for the grid's drop figures and a
+       stack every 5.4 um where the lattice gives 5.46 um.
+     - minor
+     - Corrected.
+     - documents
+   * - B9
+     - The floorplan check accepted a channel-side stack centered 1.2 to
+       2.0 um from the pin edge, where sections 7.3 and 8.1 ask for 2 um.
+     - minor
+     - The check adds half a strap's width to the channel strip.
+     - floorplan check
 
 The reset and scan cases that the requirements list are covered by the
 tests below. Bench runs are runs of the top-level testbench in the sign-off

@@ -17,3 +17,5 @@ views_01,2026-12-26,e38622c,views,15.2,0,7.6,,,,,"netlist+SPEF+SDC in OpenSTA ag
 mutants_01,2026-12-26,d887490,mutants,,,,,,,,"27 of 30 and 19 of 20 caught; survivors 13, 23, 28, 105; bench SRAM model named for the macro"
 stage_02,2026-12-26,dd6c856,detailed route,15.1,0,8.1,0,0,44167,105664,"stage spread 66.9 to 55.6 ps; 158 constant flops removed, 2 stay (s17); s24/s25 shift split at 8; s07 adds the low 4 bits of each window sum"
 pdn_03,2026-12-26,c3a1208,power grid,15.0,0,7.0,0,0,,,"channel-side pin-edge strip 1.2 um; M9 lattice 2.73 um from 0.81 um set on the outline; rail ends within 4.7 um of a stack; signoff PASS grid ir drc: VDD 5.82 mV (0.83%), VSS 10.3 mV (1.48%) at 113 mW; worst at channel C mouth; drc on 144 of 720 windows; netlist of e38622c"
+stage_03,2026-12-26,af245ac,detailed route,15.0,0,3.4,,0,43853,99792,"s07 adds the low 3 bits of each window-sum field (was 4); s08 add 74.6 to 53.9 ps; stage spread 65.0 to 56.7 ps; 27 of 30 and 19 of 20 mutants caught"
+signoff_04,2026-12-26,42977d1,sign-off,15.2,0,0.6,0,0,43711,98992,"FAIL on structure only (apb_rdata[31] constant, now allowed); hold FF +0.6 ps; drop 1.09%; mutants 27/30; 97 hold buffers"

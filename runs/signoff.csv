@@ -5,16 +5,16 @@ hru,bench_idle_end_ns,7623.82
 hru,bench_idle_start_ns,5523.82
 hru,bench_latency_cycles,36
 hru,bench_pixels_per_cycle,1.9964
-hru,cell_area_um2,16158.7
+hru,cell_area_um2,15586.9
 hru,core_area_um2,66755
 hru,die_area_um2,67882.8
 hru,excepted_endpoints,528
 hru,exceptions,14
-hru,hold_slack_ns,0.008118
+hru,hold_slack_ns,0.000633
 hru,max_delays_ns,3.209
 hru,period_ns,0.709
-hru,power_mw,110.702
-hru,setup_slack_ns,0.018844
-hru,synth_cells,91030
-hru,timed_endpoints,82385
-hru,wire_length_um,856407
+hru,power_mw,108.715
+hru,setup_slack_ns,0.015201
+hru,synth_cells,92925
+hru,timed_endpoints,81711
+hru,wire_length_um,837939

@@ -128,9 +128,11 @@ set sram_leaf_reach   20.0
 set sram_feed_trials  12
 set sram_feed_wire    {0.7 0.004}
 
-# The flow extracts as sign-off does, and on two layouts its timer read
-# hold and setup under 1 ps better than sign-off's at every end, SRAM
-# pins included. Each margin covers that and no more.
+# The flow extracts as sign-off does. Its timer read hold and setup under
+# 1 ps better than sign-off's at every register and SRAM pin, and the
+# margins cover that. Port registers read hold up to 1.1 ps better, since
+# a session of both corners counts their input delays from another
+# reference register.
 set hold_margin       1
 
 # At a margin of zero or more the hold repair also pads every end that

@@ -6,8 +6,9 @@ cts_02: SRAM clock branch at the register mean
 ======
 
 The tree stage was changed and the whole flow was run again on the netlist
-of commit e38622c (``make flow``, 6 threads). The new layout is that of
-commit 8760780, whose netlist is the same. The clock report
+of commit e38622c (``make flow``, 6 threads). The new layout is that of the
+flow of commit 8760780 on that netlist. The branch was then rebased onto
+later RTL, whose layout is given in run hold_01, section 6. The clock report
 (``make clock-report``, every mode and corner) and
 ``signoff run signoff/hru.toml --only slack,electrical,clocks -j 3`` were run
 on main's layout and on the new one. The SRAM path slack below was timed on
@@ -78,7 +79,7 @@ The figures of the clock report (func, the layout tool's extraction) and of
 sign-off are listed below.
 
 =================================  ================  ================  ========
-Figure                             e38622c           8760780           Limit
+Figure                             e38622c           New flow          Limit
 =================================  ================  ================  ========
 SRAM pin offset, SS                115.0 ps          17.3 ps           30 ps
 SRAM pin offset, TT                81.9 ps           15.6 ps           30 ps

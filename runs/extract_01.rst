@@ -56,7 +56,7 @@ The difference of the flow's slack from sign-off's is listed below. A positive d
 more optimistic than sign-off.
 
 =============================  ==================  ==================  ==================
-Difference, flow - sign-off    e38622c             Route stage only    8760780
+Difference, flow - sign-off    e38622c             Route stage only    New flow
 =============================  ==================  ==================  ==================
 Setup at SS, most optimistic   +0.46 ps            +0.12 ps            +0.20 ps
 Setup at SS, mean              -5.96 ps            -1.15 ps            -1.07 ps
@@ -67,8 +67,8 @@ Worst hold at FF               7.61 / 7.52 ps      7.09 / 7.08 ps      3.49 / 3.
 =============================  ==================  ==================  ==================
 
 The first column is main's layout, the second the new route stage with main's
-tree and margins, the third the layout of commit 8760780 (new tree, scan order
-and margins, run hold_01). The last two rows give the flow's and sign-off's
+tree and margins, the third the flow of commit 8760780 (new tree, scan order
+and margins, run hold_01), all on the netlist of e38622c. The last two rows give the flow's and sign-off's
 worst slack. The most optimistic hold ends are SRAM write data pins
 (``wd_in[190]``, ``wd_in[182]``, ``wd_in[64]``) in every column. The setup
 rows leave out the port registers (s01 and the output side), whose input
@@ -94,7 +94,16 @@ hold_01).
 * The difference was measured on main's layout and two of the new flow, at
   SS and FF. It was not measured at TT, nor in the shift mode.
 * The hold margin of 1 ps is only just above the largest optimism seen
-  (0.99 ps at an SRAM write data pin, on an earlier trial layout).
+  (0.99 ps at an SRAM write data pin, on an earlier trial layout). On the
+  final layout of run hold_01 (section 6) the worst hold end at sign-off is
+  the port register ``u_stripe.g_s01[4]`` at FF: +2.38 ps there, +3.51 ps in
+  the flow's two-corner session with the 1 ps margin taken off, and
+  +3.26 ps in a session of the fast corner alone. The input's reference
+  register, chosen at the mean arrival over the corners of the session,
+  gives 0.25 ps of that, and the timers the rest. Port registers are thus
+  read up to 1.13 ps better than sign-off, which a hold margin of 2 ps
+  would cover. The margin was not changed, since the layout could not be
+  built and checked again in the time.
 * The port registers were not compared in a session that reads the SPEF
   before the constraints.
 * The project's own checks (``make stage-slack``, ``make clock-report``)

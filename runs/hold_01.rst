@@ -82,12 +82,12 @@ on them went with the margin.
 4. Results
 ==========
 
-The figures of three layouts of the same netlist are listed below. The middle
-column is the new route stage, tree and scan order with main's margins, the
-last the layout of commit 8760780.
+The figures of three layouts of the netlist of e38622c are listed below. The
+middle column is the new route stage, tree and scan order with main's
+margins, the last the flow of commit 8760780.
 
 ================================  ============  ============  ============
-Figure                            e38622c       New tree,     8760780
+Figure                            e38622c       New tree,     New flow
                                                 old margins
 ================================  ============  ============  ============
 Hold buffers                      9,917         3,077         182
@@ -109,7 +109,7 @@ is listed below. The worst hold at FF is the delay line ``sum_lw_s09`` to
 ``sum_lw_s10``.
 
 ================================  ============  ============  ============
-Figure                            e38622c       8760780       Limit
+Figure                            e38622c       New flow      Limit
 ================================  ============  ============  ============
 Setup, ``func`` SS                +17.5 ps      +15.4 ps      0
 Hold, ``func`` SS                 +20.3 ps      +16.6 ps      0
@@ -135,7 +135,7 @@ candidates. The check extracts with the layout tool; the last column reads
 the flow's own SPEF, equal to sign-off's (``CHECK_SPEF``).
 
 =========================  ============  ============  ============  ============
-Figure                     e38622c       Trial         8760780       8760780,
+Figure                     e38622c       Trial         New flow      New flow,
                                                                      flow SPEF
 =========================  ============  ============  ============  ============
 Worst stage                15.0 (s11)    7.5 (s22)     7.2 (s04)     15.1 (s11)
@@ -159,16 +159,95 @@ stage's worst path (s09) ran through a hold buffer. Two other causes showed.
   light stages down, but only while the worst slack stays at its floor of
   15 ps or, where the repair left less, at the worst slack itself. In the
   trial the route stage ended at 12.09 ps, and the 40 and 25 ps steps were
-  taken back whole (1,774 swaps kept, s25 at 99.3 ps). In 8760780 it ended
-  at 16.83 ps and 22,606 swaps were kept (s25 at 47.0 ps). With the route
-  setup margin now at 1 ps instead of 10, the routed worst slack can fall on
-  either side of the 15 ps floor, so this step now adds to the spread's
-  movement.
+  taken back whole (1,774 swaps kept, s25 at 99.3 ps). In the new flow it
+  ended at 16.83 ps and 22,606 swaps were kept (s25 at 47.0 ps). With the
+  route setup margin now at 1 ps instead of 10, the routed worst slack can
+  fall on either side of the 15 ps floor, so this step now adds to the
+  spread's movement.
 
 s06 is over the bar in the last layout. Its worst ends (``older_s06``) carry
 no hold buffer.
 
-6. Not run or open
+6. Final layout
+===============
+
+The branch was rebased onto the stage rebalancing of the RTL (commit
+8efbba2, 92,935 synthesized cells, 19,111 flops) and the whole flow was run
+again (commit 8760780, 6 threads). Its figures are listed below, the last
+five from ``signoff run signoff/hru.toml --only slack,electrical,clocks -j 3``,
+whose slack and electrical checks passed. The worst hold end is the port
+register ``u_stripe.g_s01[4]`` at FF (run extract_01, section 5).
+
+================================  ==================  ==========
+Figure                            8760780             Limit
+================================  ==================  ==========
+Hold buffers                      157 (87 tree,
+                                  70 route)
+Placed cells (no fill or taps)    99,208
+Cell area (flow)                  43,914 um2
+SLVT share                        5.83%               28%
+Router DRC violations             0                   0
+SRAM pin offset, SS / TT / FF     18.3 / 14.5 /       30 ps
+                                  12.5 ps
+Port register offset, SS          10.8 ps             30 ps
+Register insertion at SS          337.2 ps            350 ps
+Clock report runs passed          6 of 6
+Setup, ``func`` SS                +15.5 ps            0
+Hold, ``func`` SS / TT / FF       +12.8 / +9.4 /      0
+                                  +2.4 ps
+Setup, ``shift`` SS               +1,624.5 ps         0
+Worst slew, SS                    279.1 ps            320 ps
+================================  ==================  ==========
+
+The 157 hold buffers pad register-to-register paths without logic (84),
+scan stitching (51), paths through logic (19) and port inputs (3). No SRAM
+input has one.
+
+The stage table of the final layout is listed below (worst setup slack at
+SS, in ps, and the distance above the worst stage). It passes the 70 ps bar
+with both extractions.
+
+========  ===================  ===================
+Stage     Check's extraction   Flow SPEF
+========  ===================  ===================
+s02       11.0 (+2.0)          18.1 (+2.9)
+s03       11.8 (+2.8)          20.1 (+4.9)
+s04       13.0 (+4.0)          16.9 (+1.7)
+s05       57.4 (+48.4)         62.8 (+47.6)
+s06       70.8 (+61.8)         81.7 (+66.5)
+s07       46.7 (+37.7)         61.2 (+46.0)
+s08       70.6 (+61.6)         80.6 (+65.4)
+s09       9.7 (+0.7)           15.9 (+0.7)
+s10       9.0 (+0.0)           16.3 (+1.1)
+s11       9.9 (+0.9)           15.2 (+0.0)
+s12       23.7 (+14.7)         30.3 (+15.1)
+s13       9.7 (+0.7)           17.0 (+1.8)
+s14       13.1 (+4.0)          16.6 (+1.4)
+s15       13.6 (+4.6)          20.5 (+5.2)
+s16       36.8 (+27.8)         44.9 (+29.7)
+s17       10.9 (+1.9)          16.6 (+1.4)
+s18       10.4 (+1.4)          15.6 (+0.4)
+s19       18.1 (+9.0)          20.5 (+5.3)
+s20       10.1 (+1.1)          16.5 (+1.3)
+s21       24.2 (+15.2)         24.9 (+9.7)
+s22       9.3 (+0.3)           15.4 (+0.2)
+s23       13.7 (+4.7)          18.0 (+2.8)
+s24       9.7 (+0.7)           16.6 (+1.4)
+s25       44.1 (+35.1)         51.7 (+36.5)
+s26       10.7 (+1.7)          16.1 (+0.9)
+s27       11.6 (+2.6)          19.7 (+4.5)
+s28       13.3 (+4.3)          18.1 (+2.9)
+s29       14.4 (+5.4)          20.2 (+5.0)
+s30       19.0 (+10.0)         23.1 (+7.9)
+s31       10.6 (+1.6)          16.3 (+1.1)
+s32       12.0 (+3.0)          19.5 (+4.3)
+s33       12.6 (+3.6)          16.1 (+0.8)
+s34       12.0 (+3.0)          18.3 (+3.0)
+s35       12.8 (+3.8)          17.0 (+1.8)
+Spread    61.8 (s06)           66.5 (s06)
+========  ===================  ===================
+
+7. Not run or open
 ==================
 
 * Sign-off ran only slack, electrical and clocks.
@@ -178,9 +257,11 @@ no hold buffer.
   not follow the routed worst slack, or a recovery that takes back only the
   cells under it, was not tried.
 * The floorplan and scan check reads the placed DEF, whose chains are those
-  of the location order. ``make scan-sim`` on the routed layout of 8760780
-  passed (16 chains of 1,270, 1,271 and 283 registers, 200 bits through
-  each), and ``make scan-sim-test`` failed on the cut chain 7 as it must.
+  of the location order. ``make scan-sim`` on the routed layout of the new
+  flow passed (16 chains of 1,270, 1,271 and 283 registers, 200 bits
+  through each), and ``make scan-sim-test`` failed on the cut chain 7 as it
+  must. On the final layout of section 6 it passed with 16 chains of 1,255,
+  1,256 and 282 registers.
 * Shift hold and setup were judged only by sign-off. The flow times the
   scan inputs' hold in the functional mode, where the hold arc of the scan
   input has no condition.

@@ -106,9 +106,9 @@ hold_01).
   built and checked again in the time.
 * The port registers were not compared in a session that reads the SPEF
   before the constraints.
-* The project's own checks (``make stage-slack``, ``make clock-report``)
-  still extract with the layout tool's extractor through
-  ``scripts/load_layout.tcl``, and read setup about 5 ps worse than sign-off.
-  Passing them the flow's SPEF (``CHECK_SPEF``) gives sign-off's parasitics.
+* The clock report and stage table figures of runs cts_02 and hold_01 that
+  name the check's own extraction were made while the project's checks
+  still extracted with the layout tool, which reads setup about 5 ps worse
+  than sign-off. The checks now read the flow's SPEF on a routed layout.
 * ``make views`` still writes the hand-off SPEF with the layout tool's
   extractor (``flow/views.tcl``).

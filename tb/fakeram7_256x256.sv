@@ -39,13 +39,6 @@ module fakeram7_256x256 (
 
   logic [255:0] mem [256];
 
-  initial begin
-    for (int i = 0; i < 256; i++) begin
-      mem[i] = '0;
-    end
-    rd_out = '0;
-  end
-
   // a write returns the old word
   always @(posedge clk) begin
     if (ce_in) begin

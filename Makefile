@@ -110,9 +110,13 @@ $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(ad
 # The whole sign-off: the layout from the netlist to GDS, the command, then
 # the project's own checks. An own check that fails is open only while
 # signoff/pending lists its name; otherwise the target fails.
+# SIGNOFF_FLAGS=--release gives the release run.
+SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_FLAGS    ?=
+
 signoff: synth $(FINAL_DEF) $(FINAL_GDS) views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \

@@ -66,7 +66,11 @@ they were removed afterwards in the same way as in s13 (wq's partial
 products are formed from the half cofactor and the sum doubled). With the
 bench's later Newton-carry windows and SRAM schedule check, the mutant run
 on that commit caught 27 of 30 (bar 26) and 19 of 20 in control (bar 14),
-the moved mutant among them (caught by ``test=backpressure``).
+the moved mutant among them (caught by ``test=backpressure``). Synthesis of that
+commit gave 92,935 cells against 90,109 before, with 0.65% more area
+(41,055.3 against 40,790.7 um2): the adders were mapped differently (771
+fewer full adders and 647 more majority cells), although only the four wq
+product bits changed.
 
 On the final layout the unconstrained data pins are these two flops and 340
 SRAM pins. The 20 SRAM pins beyond the former 320 are the LL bit 1 of both

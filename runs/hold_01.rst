@@ -175,8 +175,10 @@ The branch was rebased onto the stage rebalancing of the RTL (commit
 8efbba2, 92,935 synthesized cells, 19,111 flops) and the whole flow was run
 again (commit 8760780, 6 threads). Its figures are listed below, the last
 five from ``signoff run signoff/hru.toml --only slack,electrical,clocks -j 3``,
-whose slack and electrical checks passed. The worst hold end is the port
-register ``u_stripe.g_s01[4]`` at FF (run extract_01, section 5).
+whose slack and electrical checks passed. That run ended without its clocks
+check, which passed in a run of its own (``--only clocks``, 16 of 16 items).
+The worst hold end is the port register ``u_stripe.g_s01[4]`` at FF (run
+extract_01, section 5).
 
 ================================  ==================  ==========
 Figure                            8760780             Limit

@@ -19,3 +19,6 @@ stage_02,2026-12-26,dd6c856,detailed route,15.1,0,8.1,0,0,44167,105664,"stage sp
 pdn_03,2026-12-26,c3a1208,power grid,15.0,0,7.0,0,0,,,"channel-side pin-edge strip 1.2 um; M9 lattice 2.73 um from 0.81 um set on the outline; rail ends within 4.7 um of a stack; signoff PASS grid ir drc: VDD 5.82 mV (0.83%), VSS 10.3 mV (1.48%) at 113 mW; worst at channel C mouth; drc on 144 of 720 windows; netlist of e38622c"
 stage_03,2026-12-26,af245ac,detailed route,15.0,0,3.4,,0,43853,99792,"s07 adds the low 3 bits of each window-sum field (was 4); s08 add 74.6 to 53.9 ps; stage spread 65.0 to 56.7 ps; 27 of 30 and 19 of 20 mutants caught"
 signoff_04,2026-12-26,42977d1,sign-off,15.2,0,0.6,0,0,43711,98992,"FAIL on structure only (apb_rdata[31] constant, now allowed); hold FF +0.6 ps; drop 1.09%; mutants 27/30; 97 hold buffers"
+extract_01,2026-12-26,8f71547,route,15.1,0,3.5,,0,43845,97823,"OpenROAD extraction with the kit's cut resistances; flow hold at most 0.95 ps better than sign-off at registers and SRAM pins (16.4 before), port registers up to 1.13 ps"
+cts_02,2026-12-26,8760780,clock tree,15.4,0,3.5,,0,43845,97823,"netlist e38622c; SRAM pins within 17.3/15.6/14.5 ps of the register mean (from 115.0/81.9/62.9); own feed buffer per macro gate; clock report 6 of 6"
+hold_01,2026-12-26,8760780,sign-off,15.5,0,2.4,,0,43914,99208,"RTL 8efbba2; hold buffers 157 (9,917 on the layout of e38622c); chains along leaf nets; 1 ps hold margin in the clock uncertainty, repair at -0.01 ps; slack, electrical, clocks pass; stage spread 61.8 ps"

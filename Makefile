@@ -114,7 +114,7 @@ $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(ad
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
 
-signoff: synth $(FINAL_DEF) $(FINAL_GDS) views
+signoff: synth flow views
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

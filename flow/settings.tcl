@@ -125,7 +125,7 @@ set sram_leaf_reach   20.0
 
 # SRAM gate feeds tried, and the wire estimate that ranks them, in ps
 # per um and per um squared, fitted on trial feeds
-set sram_feed_trials  12
+set sram_feed_trials  40
 set sram_feed_wire    {0.7 0.004}
 
 # The flow extracts as sign-off does. Its timer read hold and setup under

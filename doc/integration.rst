@@ -165,10 +165,23 @@ configuration's feed-point file, and sign-off checks that the committed list
 equals the one rebuilt from the layout. The top must provide a via to M9 at
 every one of these points.
 
+Inside the block the standard-cell rails are 18 nm followpins on M1 and M2
+on every row boundary, joined by V1 along their length. M8 carries groups
+of six 0.1 um fingers, one group of each net every 10.8 um, and M9 carries
+the 1.6 um straps above. Every rail rises to each M9 strap of its net that
+crosses it, so a rail meets a stack of its net every 5.46 um (Leopon-HRU
+Highlight Recovery Unit specification, section 8.1).
+
 The drop limit of 2.5% of the supply on each rail is the block's own share.
 The drop of the SoC grid up to these points comes on top of it and must be
 budgeted at the top. Each SRAM macro is taken at the power of its view plus
-3 mW.
+3 mW. With these points and the workload's power at TT (109.9 mW, SRAMs
+included), the release run measured a worst static drop of 6.1 mV (0.88%)
+on VDD and 9.8 mV (1.40%) on VSS (runs/release_1_0). The worst VSS point
+lies in the middle of the band, where the ten SRAM clock feed buffers stand
+together beside the driver of the tree net that feeds them, and the worst
+VDD point beside a clock buffer 18 um away. The figure has moved between
+0.9% and 1.5% with placement on the same grid (runs/pdn_03, signoff_04).
 
 6. Settings from software
 =========================
@@ -349,3 +362,93 @@ block's own assumptions.
        drop budgeted on top of the block's 2.5%
    * - Routing
      - no top-level wire over the block on any layer
+
+9. Clock insertion and port timing
+==================================
+
+The clock insertion delays of the released layout are listed below, as the
+release run's sign-off ``clocks`` check measures them (the mean arrival at
+the registers) and as the project's clock report measures the latest clock
+pin and the SRAM clock pins (runs/release_1_0). The ``shift`` mode uses the
+same tree and gives the same figures.
+
+=====================================  ==========  ==========  ==========
+Figure (ps)                            SS          TT          FF
+=====================================  ==========  ==========  ==========
+``clk``, mean register arrival         328.6       247.6       201.8
+``clk``, latest clock pin              375.7       281.6       231.2
+``clk``, SRAM pins from the mean       +24.4       +14.9       -11.2
+``clk``, port registers from the mean  16.5        12.0        10.0
+``pclk``, mean register arrival        129.5       98.2        80.2
+=====================================  ==========  ==========  ==========
+
+The port budgets count from the mean register arrival, so the top balances
+the block's ``clk`` pin to its neighbours' registers with the mean arrival
+above as the block's latency, as the Liberty views state it. The SRAM clock
+pins lie within 30 ps of the mean at every corner (Leopon-HRU Highlight
+Recovery Unit specification, section 6.5) and concern the top only through
+the block's own timing.
+
+The worst port paths of the release run are listed below, setup at SS and
+hold at FF in ``func``, each against its budget from the mean arrival. Every
+figure is the slack left inside the block.
+
+=========================  ================  =================================  ================  =================================
+Ports                      Setup, SS (ps)    Worst path                         Hold, FF (ps)     Worst path
+=========================  ================  =================================  ================  =================================
+Pixel inputs               +24.9             ``in_sof`` to ``pixel_bus_q[5]``   +6.2              ``in_w[6]`` to ``w_s01[6]``
+``out_ready``              +34.9             to the skid buffer's gate enable   +10.2             to ``taken_q``
+Pixel outputs              +107.7            ``out_valid``                      +53.8             ``out_r[12]``
+``in_ready``               +88.1             from the core reset synchronizer   +113.9            from ``in_ready_q``
+APB inputs                 +4,089.1          ``apb_addr[9]`` to ``rdata_q``     +31.3             ``apb_wdata[15]``
+APB outputs                +4,670.8          ``apb_ready``                      +64.9             ``apb_rdata[10]``
+=========================  ================  =================================  ================  =================================
+
+10. Power
+=========
+
+The power figures below are those of the workload run of the testbench on
+the routed netlist, with the activity of the simulation (SAIF) over two
+windows of that run: the sustained workload stripe at full rate, and
+vertical blanking with the clock running and no pixel offered. The
+specification analyzes power at the typical corner (section 8.2), and the
+slow corner is given as well. The figures come from ``make idle-power`` on the
+layout of the release run (runs/release_1_0).
+
+======================================  =============  =============  =============  =============
+Figure (mW)                             Full load, TT  Idle, TT       Full load, SS  Idle, SS
+======================================  =============  =============  =============  =============
+Window of the workload run              1,391.8 to     5,523.8 to     1,391.8 to     5,523.8 to
+                                        4,300.1 ns     7,623.8 ns     4,300.1 ns     7,623.8 ns
+Registers                               28.93          0.92           23.63          1.19
+Combinational logic                     18.68          0.12           15.74          0.98
+Clock tree and gates                    10.09          0.49           8.09           0.46
+Standard cells                          57.69          1.52           47.46          2.63
+SRAMs, from the macro view (estimate)   22.15          1.29           22.14          1.29
+======================================  =============  =============  =============  =============
+
+Idle standard-cell power is 2.6% of full load at TT and 5.5% at SS, against
+the specification's 15%. In blanking the root clock gate stops every
+datapath stage, so what remains is leakage and the free-running branch of
+the stripe controller and the registers.
+
+The SRAM figures come from the macro's typical-only view and are estimates.
+The view charges 2.69 pJ for every clocked cycle of a macro, and the line
+store clocks each macro only on an access. For the static drop the sign-off
+command adds 3 mW for each macro to the view's power, 30 mW in all, and the
+workload's total at TT is then 109.9 mW, 52.1 mW of it in the SRAMs
+(sign-off ``power`` in the release run).
+
+11. Estimates
+=============
+
+The SRAM macro has only a typical timing and power view, which every corner
+uses. The figures below rest on it and are estimates:
+
+* the timing of every path into and out of an SRAM, in the sign-off slack,
+  the stage table and the Liberty views (the sign-off constraints add a 10%
+  derate on the macro's cell delay);
+* the SRAM clock pin arrival, which is timed against the macro's pin
+  capacitance;
+* the SRAM power in section 10 and in the static drop of section 5.
+

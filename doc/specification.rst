@@ -584,7 +584,8 @@ Insertion delay of ``clk``         350 ps at most at SS at every register
                                    (section 6.6)
 SRAM clock pin arrival             within 30 ps of the mean register arrival
 SRAM leaf buffer                   within 20 um of the macro clock pin
-SRAM pin hold                      about 50 ps at every corner, met by
+SRAM pin hold                      50 ps at every corner (the macro view),
+                                   met by the arrival above and a few
                                    buffers in the channel rows
 =================================  ============================================
 
@@ -692,25 +693,56 @@ count at their LEF size (33.25 x 84 um, 2,793 um2 each), not at their Liberty
 area. The width is snapped to the 0.054 um site and the height to whole rows
 of 0.27 um. The die adds a margin of 1.08 um on every side of the core.
 
-The starting estimate of 10,000 um2 of standard cells and 27,930 um2 of
-SRAMs gives the outline below. The first synthesis replaces it with the
-measured area, and every figure of section 7 is then recomputed by the same
-rules.
+The outline was sized by this rule once, on the netlist of the RTL freeze, and
+is fixed from there on. A later netlist keeps the outline, and its
+utilization is reported against it. The starting estimate and the fixed
+outline are compared below.
 
-=============================  ==============================================
-Figure                         Starting estimate
-=============================  ==============================================
-Synthesized area               37,930 um2
-Core area                      37,930 / 0.62 = 61,177 um2
-Core width W                   sqrt(61,177 / 1.25) = 221.238 um (4,097 sites)
-Core height H                  1.25 x W = 276.48 um (1,024 rows)
-Die                            223.398 x 278.64 um
-SRAM rows                      2 x 84 um
-Logic band height              108.46 um (402 rows)
-Logic band area                23,995 um2
-Cell utilization in the band   10,000 / 23,995 = 42%
-Channel area                   9,235 um2, for buffers and taps only
-=============================  ==============================================
+=============================  ==============================  ==============================
+Figure                         Starting estimate               Fixed at RTL freeze
+=============================  ==============================  ==============================
+Standard-cell area             10,000 um2                      13,455.7 um2
+Synthesized area               37,930 um2                      41,385.7 um2
+Core area                      61,177 um2                      66,751 um2 (66,755 snapped)
+Core width W                   221.238 um (4,097 sites)        231.066 um (4,279 sites)
+Core height H                  276.48 um (1,024 rows)          288.900 um (1,070 rows)
+Die                            223.398 x 278.64 um             233.226 x 291.060 um
+Die area                       62,247 um2                      67,883 um2
+SRAM rows                      2 x 84 um                       2 x 84 um
+Logic band height              108.46 um                       120.89 um
+Logic band area                23,995 um2                      27,936 um2
+Cell utilization in the band   42%                             48%
+=============================  ==============================  ==============================
+
+The die area of the fixed outline is a sign-off target (section 9).
+
+The plan estimated about 85,000 placed cells for two lanes. The measured
+figures are higher in both counts. Synthesis of the released RTL gives
+93,172 cells and the ten SRAMs, 19,125 of the cells flops, and the routed
+layout holds 99,458 standard cells, because the layout adds cells that the
+netlist does not have. The routed layout of the release run
+(runs/release_1_0) is broken down below.
+
+==============================================  ==========
+Cells of the routed layout                      Count
+==============================================  ==========
+Synthesized cells kept by the layout            91,923
+Clock tree, SRAM leaf and feed buffers          958
+Hold buffers                                    107
+Timing and electrical repair buffers            6,127
+Tie cells                                       343
+Standard cells placed                           99,458
+Well taps                                       6,648
+SRAM macros                                     10
+==============================================  ==========
+
+The synthesized count is the function itself. Scan replaces flops in place
+and adds no cell, and repair removes or replaces 1,249 synthesized cells.
+The clock tree, the hold and repair buffers, the tie cells and the well taps
+come from the layout, and fill cells are not counted. The count moves by
+about 3% between syntheses of nearly equal RTL, because synthesis maps
+adders differently (runs/stage_02). No logic is added or removed to move
+either figure.
 
 The channels set a floor on the width. Five macros and three channels of at
 least 16.2 um need W >= 166.25 + 3 x 16.2 = 214.85 um, a core of
@@ -735,21 +767,21 @@ macros in MX or R180, which puts the read data next to the band in both rows.
 Pin edges are paired across shared channels. Every macro has a halo of
 1.08 um.
 
-The macro columns of the starting outline are listed below (x from the
-core's west edge).
+The macro columns of the fixed outline are listed below (x from the
+core's west edge, from the placed layout).
 
 ========  ====================  =======  =======  ========  =======
 Column    x (um)                North    South    Pin edge  Channel
 ========  ====================  =======  =======  ========  =======
 0         0.000 to 33.250       MY       R180     east      A
-1         52.636 to 85.886      R0       MX       west      A
-2         102.086 to 135.336    R0       MX       west      C
-3         135.336 to 168.586    MY       R180     east      B
-4         187.972 to 221.222    R0       MX       west      B
+1         57.442 to 90.692      R0       MX       west      A
+2         107.000 to 140.250    R0       MX       west      C
+3         140.250 to 173.500    MY       R180     east      B
+4         197.692 to 230.942    R0       MX       west      B
 ========  ====================  =======  =======  ========  =======
 
-The south row spans y = 0 to 84 um and the north row y = 192.46 to
-276.46 um. Columns 2 and 3 abut back to back. The single channel C lies next
+The south row spans y = 0 to 84 um and the north row y = 204.888 to
+288.888 um, which leaves the band 120.888 um. Columns 2 and 3 abut back to back. The single channel C lies next
 to the middle of the core so that ``clk`` can enter there (section 7.5).
 
 7.3 Channels and escapes
@@ -757,22 +789,23 @@ to the middle of the core so that ``clk`` can enter there (section 7.5).
 
 Channels A and B are each shared by two pin edges and carry 1,046 escapes in
 each row. Channel C serves one pin edge and carries 523. Channel C is held at
-the least width that gives 14 um rows inside the two halos (14 + 2 x 1.08 um,
-rounded up to the site), and A and B take the rest of W - 166.25 um in equal
-parts.
+the least width that gives 14 um rows inside the two halos (14 + 2 x 1.08 um
+and a site on each side, rounded up to the site), and A and B take the rest of
+W - 166.25 um in equal parts, rounded down to the site.
 
-The channels and their vertical track counts are listed below.
+The channels of the fixed outline and their vertical track counts are listed
+below.
 
 ========  =====================  ========  =========  ========  =====  =====  =====
 Channel   x (um)                 Width     Row width  Escapes   M3     M5     M7
 ========  =====================  ========  =========  ========  =====  =====  =====
-A         33.250 to 52.636       19.39 um  17.23 um   1,046     538    403    302
-C         85.886 to 102.086      16.20 um  14.04 um   523       450    337    253
-B         168.586 to 187.972     19.39 um  17.23 um   1,046     538    403    302
+A         33.250 to 57.442       24.19 um  22.03 um   1,046     672    504    378
+C         90.692 to 107.000      16.31 um  14.15 um   523       453    339    254
+B         173.500 to 197.692     24.19 um  22.03 um   1,046     672    504    378
 ========  =====================  ========  =========  ========  =====  =====  =====
 
 A shared channel cannot carry its escapes to the band. M3 serves the
-channel's own cells, and M5 and M7 together give 705 tracks against 1,046
+channel's own cells, and M5 and M7 together give 882 tracks against 1,046
 escapes even if every track were free. The escapes therefore leave the pin on
 M4, rise to M5 and M6 in a strip beside the pin edge, and return over their
 own macro, which blocks only M1 to M4, to reach the band on M5 to M7.
@@ -794,9 +827,11 @@ Channel rows are at least 14 um wide, so every row gets its taps. Soft
 blockages keep the placer's logic out of the channels, which then take only
 taps, buffers (the SRAM inputs' hold buffers among them) and the SRAM clock
 leaf buffers. The leaf buffers sit beside each macro's clock pin at the far
-end of its pin edge. The SRAM inputs need about 50 ps of hold at every
-corner, about five buffers for each of a macro's 267 inputs. That is about
-97 um2 a macro, 12% of a shared channel's area in one row.
+end of its pin edge. The SRAM inputs need 50 ps of hold at every corner.
+The plan first allowed about five buffers for each of a macro's 267 inputs,
+about 97 um2 a macro. With the SRAM clock pins at the mean register arrival
+(section 6.5) the paths meet it with the wire and logic they have, and the
+layout of run hold_01 held 5 hold buffers at SRAM inputs in all.
 
 7.4 Logic band
 --------------
@@ -819,17 +854,18 @@ macros on M5 to M7. ``clk`` sits at the south mouth of channel C, the channel
 nearest the middle, because a pin in the middle of the south edge would lie
 under a macro, with no room for a buffer near it.
 
-The pins of the starting outline are placed as below (core coordinates, pins
-on the die edge).
+The pins of the fixed outline are placed as below (core coordinates, pins
+on the die edge). The Leopon-HRU Integration Notes, section 4, list each
+group's position in die coordinates.
 
 ===========================  =====  =====  ============================================
 Ports                        Count  Layer  Position
 ===========================  =====  =====  ============================================
 Pixels in and ``in_ready``   101    M4     west edge, 0.384 um pitch, centered at
-                                           y = 138.2 um (38.4 um span)
+                                           y = 144.5 um (38.8 um span)
 Pixels out and               117    M4     east edge, 0.384 um pitch, centered at
-``out_ready``                              y = 138.2 um (44.5 um span)
-``clk``                      1      M5     south edge, x = 94.0 um, the middle of
+``out_ready``                              y = 144.5 um (44.9 um span)
+``clk``                      1      M5     south edge, x = 98.9 um, the middle of
                                            channel C
 Scan                         34     M5     south edge, 0.384 um pitch, ending 7 um
                                            west of ``clk``
@@ -886,7 +922,7 @@ x = 0.81 um, 43 of VDD and 42 of VSS, and every rail end lies within 4.7 um
 of a stack of its net. The M8 groups are unchanged.
 
 Every rail rises from M2 to each M9 strap of its net that crosses it, so a
-rail meets a stack of its net every 5.4 um. A stack holds at most four cuts
+rail meets a stack of its net every 5.46 um. A stack holds at most four cuts
 on each via level (V5 has one), because the rules limit an M5 pad to 480 nm
 and an M7 pad to 640 nm across the layer's direction. M8 and M9 are joined at
 every crossing of the same net.
@@ -933,8 +969,8 @@ stack 6 um from a pin edge on both sides, so the channel rails ran without a
 stack over their last 6 to 10 um, where the SRAM hold buffers and pin
 drivers are placed, and the drop followed placement: 1.08% at signoff_02 and
 2.09% at signoff_03. The grid of section 8.1 measured 5.8 mV (0.83%) on VDD
-and 10.3 mV (1.48%) on VSS at 113 mW on the layout of commit e38622c
-(runs/pdn_03). Its worst point is the VSS rail end at the mouth of channel C,
+and 10.3 mV (1.48%) on VSS at 113 mW, with the flow of commit c3a1208 on
+the netlist of commit e38622c (runs/pdn_03). Its worst point is the VSS rail end at the mouth of channel C,
 4.1 um from its last stack. The SRAM power in these figures rests on the
 macro's typical-only view and is an estimate.
 

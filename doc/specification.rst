@@ -1051,8 +1051,7 @@ target that fails on a miss or when it cannot run.
    * - Outline and utilization
      - height 1.25 x width, 0.62 starting utilization
      - project script: floorplan check (``make floorplan-check``), and the
-       die area joins
-       the sign-off ``goals`` at RTL freeze
+       die area of at most 67,900 um2 in the sign-off ``goals``
    * - Pin sides, macro orientation, keep-outs, channel rows
      - sections 7.2 to 7.5
      - project script: floorplan check (``make floorplan-check``)

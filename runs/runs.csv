@@ -25,3 +25,4 @@ hold_01,2026-12-26,8760780,sign-off,15.5,0,2.4,,0,43914,99208,"RTL 8efbba2; hold
 release_try_1,2026-12-26,d49e403,sign-off,15.0,0,,0,0,,99792,"release run: signoff FAIL on rebuilt only (make signoff did not build the feed-point file); clock report FAIL, SRAM pin 41.1 ps from the register mean at SS; all other own checks pass"
 cts_03,2026-12-26,d49e403+,clock tree,15.3,0,2.5,0,0,,99458,"SRAM feed search over 40 nets instead of 12: SRAM pins within 24.4/14.9/11.2 ps of the mean at SS/TT/FF (41.1/28.5/22.0); halfway feed placement tried and dropped"
 release_1_0,2026-12-26,6850d4d,sign-off,15.6,0,3.6,0,0,43949,99458,"release run from a clean clone: SIGNOFF PASS, 29 passed, all own checks pass; drop 0.88% VDD, 1.40% VSS; stage spread 56.8 ps; SRAM pins within 24.4 ps of the mean; 107 hold buffers"
+ci_01,2026-12-26,6850d4d,ci,,,,,,,,"bash .ci/run on a clean clone: 12 passed, 0 failed in 1,711 s (28.5 min); steps side by side, layout check 1,366 s"

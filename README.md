@@ -8,57 +8,76 @@ and blends the result across a soft knee into 14-bit outputs. It is one flat
 level, `hru`, on ASAP7 at 1.41 GHz (709 ps at SS), with ten
 `fakeram7_256x256` line SRAMs.
 
-<img src="doc/hru_layout.png" width="300" alt="Routed layout of hru">
+<img src="doc/hru_layout.png" width="300" alt="Placed cells of hru by unit">
+
+The picture shows the placed cells coloured by unit (input stage orange,
+line store yellow, window accumulator cyan, solver lanes 0 and 1 blue and
+violet, reconstruction green, control and registers red, layout buffers
+grey), the ten SRAMs, the pins (white) and the routing on M4 to M7, without
+the power straps. A routed picture with the straps is in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The last whole run of the sign-off command
-on the layout of commit b8af207 ended `SIGNOFF OPEN hru`: every check
-passed but two that stand in `signoff/pending` with their figures and causes.
+The block is signed off. Release 1.0 is the layout that `make signoff`
+builds at commit 6850d4d. Its release run (38 minutes with the build, 8
+jobs, from a clean checkout) ended
 
-* Mutants: 25 of 30 caught, against 26. The five survivors change no output
-  in any run, by reasoning and a side-by-side simulation, but no proof settled
-  them (`signoff/pending`).
-* Stage balance, the project's own check: the quotients' last stage (s25) is
-  75.9 ps above the worst datapath stage, against 70 ps; the spread moves by
-  30 to 60 ps between layouts with no logic change (runs/stage_01).
+    SIGNOFF PASS hru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-Everything else is closed: setup and hold in `func` and `shift` at SS and FF,
-ports, clocks, slew, the grid and its static drop, routing, DRC and LVS,
-equivalence, crossings, coverage, gate-level runs, and the own checks of SLVT
-share, idle power, fanout, clock tree, floorplan and scan, and the reset and
-scan simulations. SRAM timing and power rest on the macro's typical-only view
-and are estimates.
+and the project's own checks passed on the same layout: stage slack, fanout,
+Vt share, idle power, clock report, floorplan and scan check, and the reset
+and scan simulations (runs/release_1_0). `signoff/pending` is empty.
 
-The RTL is frozen at commit a8065e0. From there on an RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`.
+Still open, with no target missed:
+
+* Mutants: 27 of 30 are caught (bar 26) and 19 of 20 in control (bar 14).
+  Two survivors change only clock-gate activity (the root gate enable and a
+  zero-weight knee term), which the bench cannot see without reaching into
+  the design, and two are reset values of the stripe controller whose effect
+  no run has shown (runs/mutants_01).
+* The worst hold slack is +3.6 ps at FF. The flow reads port-input paths
+  up to 1.1 ps better than sign-off, a little more than its 1 ps margin
+  (runs/hold_01).
+* The hand-off SPEF is written by the layout tool's own extractor, which
+  reads about 17% more capacitance on the median net than sign-off's
+  (runs/views_01).
+* SRAM timing and power rest on the macro's typical-only view and are
+  estimates.
+
+The RTL was frozen at commit a8065e0. Every later RTL change has its reason
+from a report, a review or a failing test in `runs/` (stage_02, stage_03).
 
 ## Targets and measured figures
 
-The figures below come from the whole sign-off run on the layout of commit
-b8af207 (runs/signoff_03), and from the project's own checks on the same layout.
+The figures below come from the release run on the layout of commit
+6850d4d (runs/release_1_0) and from the project's own checks on the same
+layout.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 21 ps | 709 ps | +18.8 ps slack | sign-off slack |
-| Hold at SS and FF, 8 ps | no miss | +8.1 ps worst (FF) | sign-off slack |
-| APB 100 MHz; scan shift 200 MHz | no miss | +1607.0 ps setup in shift at SS | sign-off slack |
-| Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean arrival | met | sign-off sdc, slack |
-| Port register skew | 30 ps | 8.7 ps | sign-off clocks |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 21 ps | 709 ps | +15.6 ps slack | sign-off slack |
+| Hold at SS, TT and FF, 8 ps | no miss | +11.7 ps SS, +8.8 ps TT, +3.6 ps FF | sign-off slack |
+| APB 100 MHz; scan shift 200 MHz | no miss | +1,589.1 ps setup in shift at SS | sign-off slack |
+| Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean arrival | met; worst pixel input +24.9 ps, output +107.7 ps at SS | sign-off sdc, slack |
+| Port register skew | 30 ps | 16.4 ps | sign-off clocks |
+| SRAM clock pins against the register mean | 30 ps | +24.4 ps (SS), +14.9 (TT), -11.2 (FF) | make clock-report |
 | Latency, every pixel | at most 36 cycles | 36 cycles | bench (workload) |
 | Throughput at W = 1024 | at least 1.986 pixels a cycle | 1.9964 | bench (workload) |
-| Outline | height 1.25 x width, 62% start | core 231.1 x 288.9 um (aspect 1.250), die 67,883 um2 | floorplan check, sign-off placement |
+| Outline | height 1.25 x width, 62% start, die at most 67,900 um2 | core 231.066 x 288.900 um, die 67,883 um2 | floorplan check, sign-off goals |
 | Routing layers | signals M1-M7, power M8-M9 | met | sign-off routing, floorplan check |
-| Static IR drop, 3 mW a macro | 2.5% a rail | 2.09% (14.6 mV) | sign-off ir |
-| SLVT share | at most 28% of cells | 6.17% | make vt-share |
-| Idle standard-cell power | at most 15% of full load | 2.47% | make idle-power |
-| Stage balance | within 70 ps of the worst stage | 75.9 ps (s25), open | make stage-slack |
-| Fanout of advance and mode registers | at most 32 loads | 26 (advance), 20 (mode) | make fanout |
+| Static IR drop, 3 mW a macro | 2.5% a rail | 0.88% VDD (6.1 mV), 1.40% VSS (9.8 mV) | sign-off ir |
+| SLVT share | at most 28% of cells | 5.49% | make vt-share |
+| Idle standard-cell power | at most 15% of full load | 2.64% at TT (1.52 of 57.69 mW) | make idle-power |
+| Stage balance | within 70 ps of the worst stage | 56.8 ps (s07) | make stage-slack |
+| Fanout of advance and mode registers | at most 32 loads | 25 (advance), 20 (mode) | make fanout |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20, open | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 100% / 100% | sign-off coverage |
-| Size | about 85,000 cells | 91,030 synthesized, 105,478 placed | sign-off size |
-| Power, workload at TT | (figure) | 110.7 mW, SRAMs 52.1 mW (estimate) | sign-off power |
+| Size | about 85,000 cells | 93,172 synthesized, 99,458 placed | sign-off size, placement |
+| Power, workload at TT | (figure) | 109.9 mW, SRAMs 52.1 mW (estimate) | sign-off power |
+
+The per-stage slack table is `doc/stage_table.rst`, generated from the same
+layout by `make stage-table`.
 
 ## Documents
 
@@ -68,6 +87,7 @@ b8af207 (runs/signoff_03), and from the project's own checks on the same layout.
 | `doc/interface.rst` | Ports, registers, commit and status handshakes, resets |
 | `doc/integration.rst` | Clocks, resets, sideband, pins, feed points, hand-off views |
 | `doc/design_review.rst` | Review findings, their fixes and the tests or runs that cover them |
+| `doc/stage_table.rst` | Worst setup and hold slack of every pipeline stage (generated) |
 | `runs/` | Run table (`runs.csv`) and a record of each run that decided something |
 
 ## Building and testing
@@ -83,10 +103,14 @@ layout, the layout checks of the sign-off command on the routed layout, the
 floorplan and scan check, and the reset and scan simulations. It ends with
 a line `N passed, N failed`.
 
+CI runs independent steps side by side, four at a time, and took 28.5
+minutes on a clean clone of commit 6850d4d, 12 steps passed (runs/ci_01).
+
 Other targets: `make synth`, `make flow` (floorplan to GDS; stages restart
-from the one whose inputs changed), `make signoff` (the whole sign-off and
-the project's own checks), `make checks-test` (the own checks, each seen to
-fail on a bad input).
+from the one whose inputs changed), `make views` (the hand-off views),
+`make signoff` (the whole sign-off and the project's own checks;
+`SIGNOFF_FLAGS=--release` gives the release run), `make stage-table`,
+`make checks-test` (the own checks, each seen to fail on a bad input).
 
 `build/` holds every generated file. It may be a link to a cache folder;
 without one, `.ci/run` makes a plain folder.
@@ -95,7 +119,7 @@ without one, `.ci/run` makes a plain folder.
 
 The project needs the installed sign-off command `signoff` (its
 configuration is `signoff/hru.toml`, with the locked limits in
-`signoff/hru.limits.toml`), OpenROAD and KLayout for pictures and the GDS
-merge, Verilator, Python 3 and GNU make. Synthesis, place and route,
+`signoff/hru.limits.toml`), OpenROAD for the routed layout's extraction and
+the pictures, KLayout for the GDS merge, Verilator, Python 3 and GNU make. Synthesis, place and route,
 simulation and equivalence tools are named only in `tools/`, whose
 `README.rst` gives their versions and which tool runs each step.

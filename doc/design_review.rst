@@ -12,7 +12,9 @@ changed plan alone, and gave A1 to A4. Each was fixed in the plan. The
 changes made during closure (the SRAM clock arrival, the scan order along
 the leaf nets, the hold margin, the fixed outline, the power grid's lattice,
 the stage moves and constant registers in the RTL, and the bench's SRAM
-model) were reviewed in the same way and gave B1 to B9.
+model) were reviewed in the same way and gave B1 to B9. The plan of ECO 1,
+which adds ``RECOVERED`` in release 1.1 (Leopon-HRU ECO 1: Recovered-Pixel
+Count), was reviewed in the same way before its RTL patch and gave E1 to E8.
 
 The table below gives each finding's failing case, its severity, the fix and
 the test or run that covers it. Tests are runs of the top-level testbench,
@@ -324,6 +326,99 @@ same form.
      - minor
      - The check adds half a strap's width to the channel strip.
      - floorplan check
+
+The findings of the review of ECO 1 are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The planned counter does not close at 709 ps. Alone and without
+       wires, a 24-bit saturating count reaches 653 ps and the compares
+       501 ps, and the shadow ``KNEE_START`` registers lie 140 to 170 um
+       from the s01 registers, which adds about 130 ps of wire. The
+       release's own 16-bit frame counter takes 519 ps in the layout.
+     - serious
+     - Compares registered on their own, count split at bit 12 with a
+       registered carry, saturation kept as a flag and applied when the
+       frame count register loads, count cleared at the frame end
+       (ECO plan, section 3).
+     - sign-off slack and the stage table on the ECO layout (runs/eco_01)
+   * - E2
+     - Taps on near-critical start nets cost the release's paths. A new
+       load on ``g_s01[2]`` takes the worst s02 path from 16.6 to about
+       3.6 ps, and 140 um of new wire on a ``KNEE_START`` bit takes the
+       worst s27 path to about -10 ps. Below 2.1 ps of block slack, s07
+       leaves the 70 ps stage balance.
+     - moderate
+     - Every tapped register output with less than 100 ps of setup slack
+       on the start layout gets a buffer of its own beside its driver for
+       the new loads. Repair in the ECO aims at 10 ps (ECO plan, section 4).
+     - stage-slack and sign-off slack on the ECO layout (runs/eco_01)
+   * - E3
+     - The clock hook-up rule was open. The free-running leaves near the
+       new registers hold 20 to 24 sinks, and 26 more registers on the
+       leaf that clocks ``g_s01[2]`` slow its buffer by 13 ps. A register
+       on a new leaf has no chain to join.
+     - moderate
+     - A new register joins an existing leaf only within 30 um of its
+       buffer and below 20 sinks. Others get new leaf buffers of at most
+       24 sinks, fed from the net that feeds the nearest leaf buffer of
+       the branch, and join the chain of a register on that leaf.
+     - clock-report, stage-slack, scan-sim and floorplan-check on the ECO
+       layout (runs/eco_01)
+   * - E4
+     - The count cannot follow the output-side rule of the request. A core
+       reset after a frame's flush discards up to 73 of its results, and a
+       held ``out_ready`` keeps them back, while the snapshot that carries
+       the frame's ``FRAMES`` value can already have reached ``pclk``.
+     - moderate
+     - ``RECOVERED`` is defined in the interface specification as the count
+       of the frame's real pixels in recover mode, taken as each enters
+       the pipeline, with both differences stated.
+     - reset_core (core reset in a frame's tail), workload
+   * - E5
+     - The plan left the interface specification unchanged. A read of
+       ``FRAMES`` and a later read of ``RECOVERED`` can straddle a snapshot
+       and describe different frames.
+     - moderate
+     - Register map, fields, error responses, status, reset tables and
+       concurrent requests updated for release 1.1, with the read order
+       ``FRAMES``, ``RECOVERED``, ``FRAMES`` for a matching pair.
+     - apb (0x028 read, write error, 0x02C unmapped), reset runs (first
+       access after each reset)
+   * - E6
+     - No run reaches saturation. 16,777,215 pixels take 8.4 million
+       cycles, about 160 s of the bench, so the saturated value and the
+       upper count bits are never exercised.
+     - moderate
+     - A formal proof of the count unit: no wrap, saturation, the frame
+       count equal to the hits since the last frame end.
+     - eco-formal, which fails on a copy without the saturation flag
+   * - E7
+     - The plan's edge count was one edge off for the next frame's first
+       pixel.
+     - minor
+     - Text corrected, and an assertion in the unit checks that no hit or
+       carry is in flight at a frame end.
+     - back-to-back frames of W = 2, H = 1 with ``in_sof`` offered in
+       every cycle
+   * - E8
+     - The clock-path slew repair is no part of the register change, and
+       the specification had no clock-path limit to meet. At SS, 23 gate
+       clock pins exceed 60 ps and six exceed 100 ps, the worst 122.6 ps.
+     - moderate
+     - Kept in ECO 1, since release 1.0's clock-tree slew finding is
+       closed there. The limit and its derivation are added to section 6.5,
+       and the repair is held to the SRAM clock pin arrival of that
+       section.
+     - clock-report in every corner and mode on the ECO layout
 
 The reset and scan cases that the requirements list are covered by the
 tests below. Bench runs are runs of the top-level testbench in the sign-off

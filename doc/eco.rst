@@ -1,0 +1,221 @@
+============================================
+Leopon-HRU ECO 1: Recovered-Pixel Count
+============================================
+
+1. Change
+=========
+
+Release 1.1 adds one read-only register, ``RECOVERED``, to the APB map of
+release 1.0. It gives software's exposure control the number of pixels of
+the last completed frame that left the block in recover mode. The change is
+made as a functional ECO on the routed layout of release 1.0, which is not
+touched otherwise. Every other output, the latency of 36 cycles, the
+throughput and every other register are unchanged, and no port is added.
+
+The register is given below.
+
+=========  ==============  ======  ============  ===========================================
+Address    Register        Access  Reset         Function
+=========  ==============  ======  ============  ===========================================
+0x028      ``RECOVERED``   RO      0x00000000    Bits 23:0: pixels of the last frame counted
+                                                 in ``FRAMES`` that left in recover mode,
+                                                 saturating at 16,777,215. Bits 31:24 read 0.
+=========  ==============  ======  ============  ===========================================
+
+A write to ``RECOVERED`` ends with ``apb_slverr`` and changes nothing, as a
+write to ``FRAMES`` does.
+
+2. Counting Point
+=================
+
+A pixel counts when its result is taken at the output and its mode select
+(Leopon-HRU Highlight Recovery Unit specification, section 3.8) is recover.
+Both lanes of a pair count, and pad and flush slots never leave the block.
+
+The frame count rises when the flush of a frame has ended at the input
+(Leopon-HRU Interface Specification, section 5), which is 36 or more cycles
+before the frame's last results leave. A count taken at the output would
+therefore not be complete when the snapshot that carries the new frame count
+starts, and the two registers would describe different frames. The count is
+taken at the input register instead, as each real pixel leaves s01, from
+the same raw values and settings that form the mode select:
+
+.. code-block:: text
+
+   hit = RECOVER and (R >= KNEE_START or G >= KNEE_START or
+                      B >= KNEE_START or W >= KNEE_START)
+
+The two counts are equal for every frame that leaves the block:
+
+* The mode select is formed from the center pixel's own raw values, which
+  the line store keeps unchanged, and from ``RECOVER`` and ``KNEE_START``,
+  which change only between frames with the pipeline drained.
+* Every real pixel of a frame becomes exactly one center, and every center
+  leaves exactly once, since the output register and skid buffer neither
+  lose nor repeat a result (specification, section 4.6). Pairs discarded
+  while the controller waits for ``in_sof`` never reach s01 as pixels.
+* The last pixel of a frame leaves s01 at least eight edges before
+  ``frame_done`` is sampled, and the first pixel of the next frame leaves
+  s01 one edge after it (section 3.2).
+
+``RECOVERED`` is therefore defined in the interface specification as the
+count of the frame's real pixels whose mode select is recover, taken as
+each pixel enters the pipeline. It equals the count of such results taken
+at the output for every frame whose results all leave. It differs in two
+cases, in both of which ``FRAMES`` has already counted the frame:
+
+* A core reset after the frame's flush discards up to 36 pairs of its
+  results, and up to three more in the output register and skid buffer.
+  ``RECOVERED`` still counts them, as ``FRAMES`` counts the frame.
+* While ``out_ready`` holds results of the frame back, ``FRAMES`` and
+  ``RECOVERED`` can already describe it.
+
+No count can follow the output-side rule in these cases and still travel in
+the same snapshot as ``FRAMES``, because that snapshot can reach ``pclk``
+before the last results leave or the reset arrives.
+
+``FRAMES`` and ``RECOVERED`` are read by two transfers, and a snapshot can
+arrive between them. Software that needs a matching pair reads ``FRAMES``,
+then ``RECOVERED``, then ``FRAMES`` again, and repeats while the two
+``FRAMES`` values differ.
+
+3. RTL
+======
+
+3.1 Units
+---------
+
+The change adds one unit and extends two. It is given below.
+
+=====================  ==================================================================
+Unit                   Change
+=====================  ==================================================================
+``hru_recover_count``  New, on the free-running branch of ``clk``. The four compares of
+                       each lane against ``KNEE_START`` registered from s01, with the
+                       pixel flag taken with the advance enable and ``RECOVER``. A
+                       running count in two 12-bit halves with a registered carry and
+                       a sticky saturation flag. A 24-bit frame count register, loaded
+                       from the running count, or 16,777,215 if the flag is set, when
+                       ``frame_done`` is high. The running count clears on that edge.
+``hru_config_cdc``     The snapshot gains a 24-bit field, loaded from the frame count
+                       register on the same edge and by the same condition as the
+                       frame count (``snap_start``), and without reset like the rest
+                       of the snapshot.
+``hru_apb_regs``       ``RECOVERED`` at index 10 (0x028): mapped, read-only, read mux
+                       bits 23:0. A 24-bit register with the APB reset, loaded with
+                       ``FRAMES`` when ``snapshot_load`` is high.
+``hru``                Instance of the new unit and the two new connections.
+=====================  ==================================================================
+
+The new unit takes the input stage's copy of the advance enable, which has 5
+loads in release 1.0, and the s01 pixel registers, the s01 pixel flag and
+the shadow ``RECOVER`` and ``KNEE_START``.
+
+3.2 Edges
+---------
+
+Let E be the edge at which the last pad of the last flush row enters s01,
+so that ``frame_done`` is high and sampled at E+1. The last real pixel of
+the frame left s01 when the next token entered, and at least a pad, a
+second pad for W = 2 and two flush rows of a pair and its pads follow it,
+so it left at E-7 or earlier. Its compares are registered at that edge, its
+hits reach the low half one edge later and the carry the high half and the
+flag one more, all by E-4. The next frame's ``in_sof`` pair can be taken at
+E+1 at the earliest, leaves s01 at E+2 and reaches the low half at E+3,
+after the clear at E+1. An assertion in the unit checks that no hit or
+carry is in flight at a frame end.
+
+With the snapshot start at e, the snapshot takes the frame count and the
+frame count register as they were before e, both describing the previous
+frame, and the next snapshot carries the new values. An error snapshot
+between frames carries the values of the last frame end. After a core reset
+both counts are 0 until the first frame ends.
+
+3.3 Registers and Timing
+------------------------
+
+The new registers are listed below with the paths into them at 709 ps.
+
+================================  =====  =======  ===========================================
+Register                          Bits   Clock    Path into it
+================================  =====  =======  ===========================================
+``u_recover.over``                2      ``clk``  s01 pixel registers and ``KNEE_START``,
+                                                  four 12-bit compares and an OR
+``u_recover.taken``               1      ``clk``  advance enable, pixel flag, ``RECOVER``
+``u_recover.low``, ``carry``      13     ``clk``  two ANDs, the lane sum and a 12-bit add
+``u_recover.high``, ``saturated`` 13     ``clk``  12-bit increment by the carry
+``u_recover.frame_recovered``     24     ``clk``  load enable from ``frame_done``, select of
+                                                  the saturated value
+``u_config.snap_recovered``       24     ``clk``  load enable from ``snap_start``
+``u_regs.recovered``              24     ``pclk`` load enable from ``snapshot_load``
+================================  =====  =======  ===========================================
+
+The release's own 16-bit frame counter takes 519 ps of its 688 ps at SS in
+the routed layout, so a 24-bit saturating count in one cycle, or compares
+that also cross the 140 um between the s01 registers and the shadow
+settings, would not close. The count is therefore split at bit 12 with a
+registered carry, saturation is applied when the frame count register is
+loaded, and the compares are registered on their own. Each new path then
+holds at most a 12-bit add or compare and one long wire. The snapshot field
+crosses to ``pclk`` under the same qualified rule as ``FRAMES``, with the
+same maximum delay that ignores latency.
+
+4. Layout ECO
+=============
+
+4.1 Start and Patch
+-------------------
+
+The start is release 1.0's routed and filled layout, which ``make flow``
+rebuilds unchanged. The patched RTL is synthesized with the release's
+synthesis script. The registers whose next state the patch changes are the
+new ones above and ``u_regs.rdata_q[23:0]`` and ``u_regs.error_q``. Their
+fan-in cones are copied from the new netlist into the layout, up to the
+outputs of registers and macros and the ports, which keep their names. The
+cones that no longer drive anything are removed. The equivalence check then
+compares the patched layout with the new netlist.
+
+4.2 Placement
+-------------
+
+Fill is removed, and each new cell is placed at the mean position of the
+pins that it connects to, then legalized into free sites with every start
+cell locked. The running count and hit bits land beside the s01 pixel
+registers near the west edge, the snapshot field beside the status snapshot
+of ``hru_config_cdc``, and the APB register beside ``u_regs`` near the south
+edge.
+
+4.3 Clock and Scan
+------------------
+
+Each new register is hung on the existing leaf net of its branch (the
+free-running branch of ``clk`` or ``pclk``) whose buffer is nearest to it,
+and the clock report's targets hold. New leaf buffers are added only where
+a leaf would otherwise exceed the tree's fanout. New registers take the
+scan flops of the release and join the chain of a nearby register on the
+same leaf net, so that chain 15 keeps only ``pclk`` registers.
+
+4.4 Repair and Routing
+----------------------
+
+Setup, hold and electrical repair run on the new and changed nets only. The
+nets whose pins changed lose their wires and are routed again
+incrementally. The layout is then extracted, filled and streamed as the
+base flow does.
+
+4.5 Clock-Path Slew
+-------------------
+
+The SRAM gate clock input of release 1.0 sees 122.6 ps of slew at SS at the
+end of its feed net. Release 1.1 adds a clock-path transition limit
+(specification, section 6.5), repairs the feed branches in the ECO stage and
+measures the slew at every clock-tree pin in each corner and mode.
+
+5. Sign-off
+===========
+
+The ECO has its own sign-off configuration with the same limits and a
+frozen table whose start is release 1.0's routed layout. Ports, pins, pin
+order and outline are kept. The figures of the frozen comparison (cells
+added, removed, resized and moved, nets rerouted) are bounded by goals
+derived from the patch's own synthesis in the ECO's run record.

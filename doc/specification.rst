@@ -587,6 +587,9 @@ SRAM leaf buffer                   within 20 um of the macro clock pin
 SRAM pin hold                      50 ps at every corner (the macro view),
                                    met by the arrival above and a few
                                    buffers in the channel rows
+Clock path transition              100 ps at most at every pin of the clock
+                                   network, at every corner and in both
+                                   modes, from release 1.1
 =================================  ============================================
 
 The sign-off bar on port registers is 5% of the period or 30 ps, and the
@@ -599,6 +602,28 @@ This is why the free-running branch carries two always-enabled gates.
 A band leaf net of about 90 um and 25 fF on M5 gives a slew near 125 ps
 at an SRAM clock pin (an estimate from the wire's RC). The leaf buffer within
 20 um brings it under the 60 ps bar.
+
+From release 1.1 the constraints also bound the transition at every pin of
+the clock network, buffers, clock gates and clock pins alike
+(``set_max_transition -clock_path``). The timer applies the one value at every
+corner, so SS binds. Release 1.0 had no such bound, and the long wires that
+feed the ten SRAM clock gates gave 89.0 to 122.6 ps at the gates' clock pins at
+SS (up to 101.1 ps at TT), while no other pin of its tree went over 85.0 ps at
+SS (run record clock_slew_01).
+
+The limit is derived from the 60 ps target at the typical corner. On the pins
+that a cell drives, the release tree read 1.34 to 1.52 times the TT slew at SS
+(39.9 against 29.8 ps at the worst register clock pin, 84.1 against 55.4 ps at
+the SRAM leaf buffer outputs), so the target stands for up to 91 ps at SS. The
+limit is rounded up to 100 ps, which leaves the rest of the tree 15 ps over its
+worst pin, an input on the top net of the gated tree (17 loads, 48 fF) at 85.0
+ps. The SRAM gate feeds are repaired to the same 15 ps margin. The limit lies
+well inside the range over which the cells are characterized (input
+transitions of 5 to 320 ps, and 9 to 227 ps at the SRAM clock pin). Where a
+wire of 100 um or more sets the slew, SS reads only 1.1 to 1.2 times TT,
+because the wire's resistance and capacitance are the same at every corner.
+Such a pin can read over 80 ps at TT within the limit, so the 60 ps target
+remains a target of the register and SRAM clock pins.
 
 The SRAM clock pins are timed to the mean register arrival, with no offset.
 With the pins 82 to 129 ps late at SS, the read paths (clock to ``rd_out``
@@ -1031,6 +1056,9 @@ target that fails on a miss or when it cannot run.
    * - Clock skew and insertion, SRAM clock pins included
      - section 6.5
      - project script: clock report (``make clock-report``)
+   * - Clock path transition, from release 1.1
+     - 100 ps at every corner (section 6.5)
+     - project script: clock report, with the ECO constraints
    * - Crossings and resets bounded, exceptions with reasons
      - every crossing listed
      - sign-off ``crossings``, ``constrained`` and ``exceptions``

@@ -91,7 +91,10 @@ idle-power: $(POWER_DIR)/full_pins.saif $(POWER_DIR)/idle_pins.saif
 
 CLOCK_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-report-$(mode)-$(corner)))
 
-clock_env = CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/hru_$(1).sdc CHECK_MODE=$(1) CHECK_CORNERS=$(2)
+# Constraint files read after each mode's own, such as those of an ECO
+CLOCK_EXTRA_SDC ?=
+
+clock_env = CHECK_DB=$(CHECK_DB) CHECK_SDC="constraints/hru_$(1).sdc $(CLOCK_EXTRA_SDC)" CHECK_MODE=$(1) CHECK_CORNERS=$(2)
 
 clock-report-%:
 	$(call run_check,scripts/clock_report.tcl,$(call clock_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))),clock-report-$*)

@@ -6,7 +6,7 @@ set ::env(CHECK_NAME) clock-report
 source scripts/load_layout.tcl
 
 set corner     [lindex $corners 0]
-set mode       [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : [file rootname [file tail $check_sdc]]}]
+set mode       [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : [file rootname [file tail [lindex $check_sdc 0]]]}]
 set port_ps    30.0
 set insertion_ps 350.0
 set leaf_um    20.0
@@ -24,26 +24,36 @@ if {!$::clock_tree_built} {
 # Clock tree pins
 # ===============================================================
 
-# The tree is walked from each clock port through buffers, inverters and
-# the clock pins of clock gates. Every other load is a sink.
+# The tree is walked from each clock port through every cell that passes
+# the clock on: buffers, inverters, muxes and other gates, and the clock
+# pins of clock gates. Registers and macros are its sinks.
+set register_cells {}
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+
 proc tree_pins {port_name} {
   set tree {}
   set sinks {}
+  set seen {}
   set nets [get_nets -of_objects [get_ports $port_name]]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[dict exists $seen [get_full_name $pin]]} continue
+        dict set seen [get_full_name $pin] 1
         lappend tree $pin
         set instance [get_property $pin instance]
-        set cell [get_property $instance ref_name]
-        if {[regexp {^(BUF|INV|HB)} $cell] || ([string match ICG* $cell] && [get_property $pin name] eq "CLK")} {
-          foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
-            lappend tree $output
-            lappend next {*}[get_nets -quiet -of_objects $output]
-          }
-        } else {
+        set sequential [get_property [get_property $instance liberty_cell] is_sequential]
+        if {[dict exists $::register_cells [get_full_name $instance]]
+            || ($sequential && [get_property $pin lib_pin_name] ne "CLK")} {
           lappend sinks $pin
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+          lappend tree $output
+          lappend next {*}[get_nets -quiet -of_objects $output]
         }
       }
     }
@@ -118,12 +128,34 @@ puts "NOTE [dict size $port_cells] port registers"
 
 set worst_slew 0.0
 set worst_slew_pin ""
+set tree_pin_count 0
+set measured {}
+
+# The clock path transition limit is taken from whichever constraint file
+# sets it, the last one winning as in the timer. A line that sets it and
+# cannot be read fails the check, so that no limit is dropped unseen.
 set slew_limit ""
-set handle [open $check_sdc]
-set sdc_text [read $handle]
-close $handle
-if {[regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path} $sdc_text -> slew_limit]} {
-  puts "NOTE the constraints limit clock path slew to $slew_limit ps"
+foreach file $check_sdc {
+  set handle [open $file]
+  set sdc_text [read $handle]
+  close $handle
+  foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $sdc_text] {
+    set value ""
+    foreach word [lrange $line 1 end] {
+      if {[string is double -strict $word]} {
+        set value $word
+        break
+      }
+    }
+    if {$value eq ""} {
+      check_fail clock-report "no limit read from '$line' in $file"
+    }
+    set slew_limit $value
+    set slew_file $file
+  }
+}
+if {$slew_limit ne ""} {
+  puts "NOTE the constraints limit clock path slew to $slew_limit ps ($slew_file)"
 } else {
   puts "NOTE the constraints set no max transition on clock paths, so no clock slew limit is checked here"
 }
@@ -141,12 +173,18 @@ foreach clock [all_clocks] {
   lassign [tree_pins [get_full_name [lindex $sources 0]]] tree sinks
 
   foreach pin $tree {
+    dict set measured [get_full_name $pin] 1
+    incr tree_pin_count
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst_slew} {
+    if {$slew eq ""} {
+      lappend failures "no slew at clock tree pin [get_full_name $pin]"
+      continue
+    }
+    if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_slew_pin [get_full_name $pin]
     }
-    if {$slew_limit ne "" && $slew ne "" && $slew > $slew_limit} {
+    if {$slew_limit ne "" && $slew > $slew_limit} {
       lappend failures [format "clock slew %.1f ps at %s over %s ps" $slew [get_full_name $pin] $slew_limit]
     }
   }
@@ -245,6 +283,25 @@ foreach clock [all_clocks] {
 }
 puts [format "FIGURE clock_slew_worst_%s_%s_ps %.1f" $mode $corner $worst_slew]
 puts "NOTE largest clock tree slew at $worst_slew_pin"
+
+# Every pin that the timer counts in a clock network must be one that
+# the walk measured.
+set network_count 0
+set missed {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  incr network_count
+  if {![dict exists $measured [get_full_name $pin]]} {
+    lappend missed [get_full_name $pin]
+  }
+}
+puts "NOTE $tree_pin_count clock tree pins measured, $network_count pins in the timer's clock networks"
+foreach pin [lrange $missed 0 9] {
+  lappend failures "clock network pin $pin is not on the walked tree"
+}
+if {[llength $missed] > 10} {
+  lappend failures "[expr {[llength $missed] - 10}] more clock network pins are not on the walked tree"
+}
 
 # ===============================================================
 # SRAM clock leaf buffers

@@ -18,10 +18,16 @@ foreach variable {CHECK_NAME CHECK_DB} {
 }
 set check_name $::env(CHECK_NAME)
 set check_db   $::env(CHECK_DB)
-set check_sdc  [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(FLOW_SDC)}]
 set corners    [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "SS"}]
 
-foreach file [list $check_db $check_sdc] {
+# CHECK_SDC may list several files, which are read in their order, so
+# that a later one adds to the mode's own constraints.
+set check_sdc  [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(FLOW_SDC)}]
+if {![llength $check_sdc]} {
+  check_fail $check_name "CHECK_SDC names no file"
+}
+
+foreach file [list $check_db {*}$check_sdc] {
   if {![file exists $file]} {
     check_fail $check_name "$file is missing"
   }
@@ -120,7 +126,9 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) ne ""} {
 # Constraints and parasitics
 # ===============================================================
 
-read_sdc $check_sdc
+foreach file $check_sdc {
+  read_sdc $file
+}
 source $platform_dir/setRC.tcl
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

@@ -26,3 +26,4 @@ release_try_1,2026-12-26,d49e403,sign-off,15.0,0,,0,0,,99792,"release run: signo
 cts_03,2026-12-26,d49e403+,clock tree,15.3,0,2.5,0,0,,99458,"SRAM feed search over 40 nets instead of 12: SRAM pins within 24.4/14.9/11.2 ps of the mean at SS/TT/FF (41.1/28.5/22.0); halfway feed placement tried and dropped"
 release_1_0,2026-12-26,6850d4d,sign-off,15.6,0,3.6,0,0,43949,99458,"release run from a clean clone: SIGNOFF PASS, 29 passed, all own checks pass; drop 0.88% VDD, 1.40% VSS; stage spread 56.8 ps; SRAM pins within 24.4 ps of the mean; 107 hold buffers"
 ci_01,2026-12-26,6850d4d,ci,,,,,,,,"bash .ci/run on a clean clone: 12 passed, 0 failed in 1,711 s (28.5 min); steps side by side, layout check 1,366 s"
+clock_slew_01,2026-12-26,728163e,ECO clock,15.3,,3.5,,0,,99460,"release 1.0 layout, SRAM gate feeds repaired, rerouted and extracted by the flow's script; gate clock pins 44.3 to 67.3 ps at SS (89.0 to 122.6); worst clock tree pin 85.0 ps against the 100 ps ECO limit; SRAM pins within 15.5/12.7/10.3 ps of the mean; slack from the layout tool's timer, not sign-off"

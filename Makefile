@@ -4,8 +4,9 @@
 
 BUILD  := build/hru
 CONFIG := signoff/hru.toml
+DESIGN := design.json
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"] or {}; print(" ".join($(1)))')
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); b = d["bench"] or {}; print(" ".join($(1)))')
 
 RTL_FILES   := $(call design,d["files"])
 BENCH_TOP   := $(call design,[b["top"]] if b else [])
@@ -19,6 +20,7 @@ all: synth
 # the early check and the equivalence proof take the synthesized netlist.
 -include flow/flow.mk
 include tools/tools.mk
+include flow/eco.mk
 
 PLACED_DEF  ?=
 EARLY_INPUT := $(if $(PLACED_DEF),$(PLACED_DEF),$(BUILD)/synth.v)
@@ -37,9 +39,9 @@ endif
 
 synth: $(BUILD)/synth.v
 
-$(BUILD)/bench_plusargs.txt: design.json
+$(BUILD)/bench_plusargs.txt: $(DESIGN)
 	@mkdir -p $(@D)
-	@python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print("\n".join(b.get("plusargs", [])))' > $@
+	@python3 -c 'import json; b = json.load(open("$(DESIGN)"))["bench"] or {}; print("\n".join(b.get("plusargs", [])))' > $@
 
 sim: $(BUILD)/bench_plusargs.txt
 
@@ -75,7 +77,8 @@ early: $(EARLY_INPUT)
 OWN_CHECKS := floorplan-check reset-sim scan-sim
 -include scripts/checks.mk
 
-CI_STEPS := mutants coverage synth flow equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test
+CI_STEPS := mutants coverage synth flow equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test \
+            eco-bench
 CI_DIR   := build/ci
 CI_JOBS  ?= 4
 
@@ -107,22 +110,39 @@ ci-step-%: FORCE
 
 $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(addprefix ci-step-,$(CI_NEEDS_$(step))))))
 
-# The whole sign-off: the layout from the netlist to GDS, the command, then
-# the project's own checks. An own check that fails is open only while
+# The whole sign-off of both releases. Release 1.0: the layout from the
+# netlist to GDS, the command, then the project's own checks. ECO 1
+# (release 1.1): the patched copy, its synthesis, the ECO stage on release
+# 1.0's routed layout, its views, the command on its own configuration and
+# the same checks on its layout. An own check that fails is open only while
 # signoff/pending lists its name; otherwise the target fails.
-# SIGNOFF_FLAGS=--release gives the release run.
+# SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
 
-signoff: synth flow views
+# Runs the command on a configuration, then each own check.
+define signoff_run
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	signoff run $(1) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(2); do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \
 	    elif grep -q "^$$check " signoff/pending; then echo "OPEN $$check (signoff/pending)"; \
 	    else echo "FAIL $$check"; status=1; fi; \
 	done; \
+	exit $$status
+endef
+
+signoff-release: synth flow views
+	$(call signoff_run,$(CONFIG),$(OWN_CHECKS))
+
+signoff-eco: eco eco-views
+	$(call signoff_run,$(ECO_CONFIG),$(ECO_OWN_CHECKS))
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 clean:
@@ -130,4 +150,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth sim bench mutants coverage layout-check early ci check signoff clean flow floorplan-check FORCE
+.PHONY: all synth sim bench mutants coverage layout-check early ci check signoff signoff-release signoff-eco clean flow floorplan-check FORCE

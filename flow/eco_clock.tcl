@@ -346,7 +346,7 @@ proc eco_place {insts} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $own [$inst getName]]} {
-      $inst setPlacementStatus FIRM
+      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 CHECK_THREADS ?= 4
-CHECK_DIR     := $(BUILD)/checks
+CHECK_DIR     ?= $(BUILD)/checks
 
 # The routed database wins once it exists.
 CHECK_DB      ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/3_place.odb)
@@ -34,8 +34,10 @@ endef
 # Stage balance, fanout and Vt share
 # ===============================================================
 
+STAGE_SLACK_TABLE ?= $(BUILD)/stage_slack.txt
+
 stage-slack:
-	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) STAGE_TABLE=$(BUILD)/stage_slack.txt,stage-slack)
+	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) STAGE_TABLE=$(STAGE_SLACK_TABLE),stage-slack)
 
 # The stage table of the documents: setup at SS and hold at FF, each corner
 # in a session of its own, from the layout that CHECK_DB names.

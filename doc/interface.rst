@@ -145,6 +145,8 @@ Address    Register        Access  Reset         Function
 0x01C      ``COMMIT``      W/RO    0x00000000    Commit on write, ``PENDING`` on read
 0x020      ``STATUS``      W1C     0x00000000    Sticky marker errors
 0x024      ``FRAMES``      RO      0x00000000    Frames completed
+0x028      ``RECOVERED``   RO      0x00000000    Pixels in recover mode in the last frame
+                                                 (from release 1.1)
 =========  ==============  ======  ============  ========================================
 
 Every other address, including an address that is not a multiple of 4, is
@@ -180,6 +182,10 @@ Register       Bits     Field              Reset   Function
 ``STATUS``     3        ``EOF_EARLY``      0       ``in_eof`` before the line end
 ``STATUS``     4        ``SOF_MISSING``    0       Pairs discarded while waiting for ``in_sof``
 ``FRAMES``     15:0     ``FRAMES``         0       Frames completed, from the latest snapshot
+``RECOVERED``  23:0     ``RECOVERED``      0       Pixels of the frame that ``FRAMES`` last
+                                                   counted whose mode select was recover,
+                                                   saturating at 16,777,215, from the latest
+                                                   snapshot
 =============  =======  =================  ======  ===========================================
 
 Reads of ``CTRL`` to ``KNEE`` return the register file, not the settings that
@@ -195,7 +201,7 @@ listed below. Every other transfer ends with ``apb_slverr`` low.
 Transfer                                            Read data   Change
 ==================================================  ==========  ==============
 Read or write of an unmapped address                0           none
-Write to ``ID`` or ``FRAMES``                       --          none
+Write to ``ID``, ``FRAMES`` or ``RECOVERED``        --          none
 Write to ``WIDTH`` of an odd value, below 2 or      --          none
 above 1024 (bits 10:0)
 Write to ``COMMIT`` with bit 0 high while           --          none
@@ -283,10 +289,28 @@ status handshake after a frame end or after an error. The snapshot is held
 stable in the core until the ``pclk`` side has acknowledged it, by the same
 four-phase rule as the commit.
 
-When a snapshot arrives, its errors are ORed into ``STATUS`` and its count is
-loaded into ``FRAMES``. ``STATUS`` bits stay set until a write of 1 to the bit
-clears them. ``FRAMES`` counts the frames completed since the last core reset,
-modulo 2\ :sup:`16`.
+When a snapshot arrives, its errors are ORed into ``STATUS`` and its counts are
+loaded into ``FRAMES`` and ``RECOVERED``. ``STATUS`` bits stay set until a write
+of 1 to the bit clears them. ``FRAMES`` counts the frames completed since the
+last core reset, modulo 2\ :sup:`16`.
+
+From release 1.1 the snapshot also carries the recovered count of the frame
+whose end its frame count includes, and 0 before the first frame end after a
+core reset. The count is that of the frame's real pixels whose mode select
+(Leopon-HRU Highlight Recovery Unit specification, section 3.8) is recover,
+both lanes of a pair, taken as each pixel enters the pipeline, and it
+saturates at 16,777,215. Pads, flush advances and pairs discarded while the
+core waits for ``in_sof`` never count. For every frame whose results all
+leave the block, the count equals the number of its results taken at the
+output in recover mode. A frame whose flush has ended is counted in
+``FRAMES`` before its last results leave. ``RECOVERED`` then counts the results
+that ``out_ready`` still holds back, and those that a core reset discards, as
+``FRAMES`` counts the frame.
+
+``FRAMES`` and ``RECOVERED`` are read by two transfers, and a snapshot can
+arrive between them. Software that needs the two values of one frame reads
+``FRAMES``, ``RECOVERED`` and ``FRAMES`` again, and repeats while the two
+``FRAMES`` values differ.
 
 The bounds below hold with both domains out of reset.
 
@@ -342,7 +366,7 @@ been sent are lost. Every clock gate is forced open while the core is in
 reset, so the reset reaches every register whatever the traffic was.
 
 The APB side keeps running. Accesses complete normally, and the register file,
-the hold set, ``STATUS`` and ``FRAMES`` keep their values. A ``COMMIT`` write
+the hold set, ``STATUS``, ``FRAMES`` and ``RECOVERED`` keep their values. A ``COMMIT`` write
 is accepted as usual and waits until the core reset has ended.
 
 The core keeps a load state, which the core reset sets to unloaded and every
@@ -365,16 +389,16 @@ the transfer starts at the first edge at which ``apb_ready`` is high.
 6.3 APB Reset Alone
 -------------------
 
-An APB reset returns the register file, the hold set, ``STATUS`` and
-``FRAMES`` to their defaults. The core keeps its shadow registers and its load
+An APB reset returns the register file, the hold set, ``STATUS``, ``FRAMES``
+and ``RECOVERED`` to their defaults. The core keeps its shadow registers and its load
 state, and keeps running. The synchronized load state is not reset, so no
 automatic transfer follows an APB reset alone, and ``PENDING`` reads 0 from
 the first access after it. The exception is a core that is still unloaded
 after an earlier core reset, for which the automatic transfer of section 6.2
 starts with the default hold set. A commit that had not been loaded by the core is
 lost. A core that was waiting between frames for that commit raises
-``in_ready`` again with its settings unchanged. ``FRAMES`` reads 0 until the
-next snapshot.
+``in_ready`` again with its settings unchanged. ``FRAMES`` and ``RECOVERED`` read 0
+until the next snapshot.
 
 The hold set is never copied by the core while it changes. The ``pclk`` side
 drops its request at the first edge at which ``apb_ready`` is low, one edge
@@ -411,6 +435,9 @@ Register file and hold set      Kept                             Defaults
 ``STATUS``                      Kept                             0
 ``FRAMES``                      Kept until the next snapshot,    0 until the next snapshot
                                 which counts from 0
+``RECOVERED``                   Kept until the next snapshot,    0 until the next snapshot
+                                which carries 0 until the
+                                first frame end
 Snapshot waiting in the core    Can still be delivered           Delivered after the reset
 ==============================  ===============================  ===========================
 
@@ -484,13 +511,13 @@ Any access during a core reset                  Completes normally with zero wai
 Any access during an APB reset                  Waits with ``apb_ready`` low, then completes.
 Commit reaching the core at a frame boundary    Order free. The core loads at the first frame
                                                 boundary at which it has seen the request.
-Snapshot against a frame end in the same        The snapshot carries the count before that frame,
+Snapshot against a frame end in the same        The snapshot carries the counts before that frame,
 ``clk`` cycle                                   and the next snapshot, sent as soon as the
-                                                handshake is idle, carries the new count.
+                                                handshake is idle, carries the new counts.
 Snapshot against an error event in the same     The event goes into the next snapshot.
 ``clk`` cycle
-Read of ``STATUS`` or ``FRAMES`` as a snapshot  The read returns the value before the snapshot if
-arrives                                         the snapshot arrives at or after the edge that
+Read of ``STATUS``, ``FRAMES`` or               The read returns the value before the snapshot if
+``RECOVERED`` as a snapshot arrives             the snapshot arrives at or after the edge that
                                                 ends the setup phase.
 W1C write of ``STATUS`` and a snapshot setting  The bit stays set. A snapshot never loses an event.
 the same bit on the same edge

@@ -20,6 +20,11 @@ The block is one flat level, ``hru``, on ASAP7. The core clock ``clk`` runs at
 1.41 GHz (709 ps) at the SS corner (0.63 V, 100 C), and configuration is
 written over APB on ``pclk`` (100 MHz), which is asynchronous to ``clk``.
 
+Release 1.1 adds one read-only register, ``RECOVERED``, which gives the number
+of pixels of the last frame that were recovered. It is made as a functional
+ECO on the routed layout of release 1.0 (Leopon-HRU ECO 1: Recovered-Pixel
+Count), and everything else is as in release 1.0.
+
 The table below gives the main figures.
 
 =============================  ==============================================
@@ -313,6 +318,11 @@ values after the line-store read:
 A center in pass mode leaves as its raw values, zero-extended to 14 bits. A
 center in recover mode is reconstructed as below. Pad and flush advances
 complete real centers and select their mode in the same way.
+
+From release 1.1 the same select is formed a second time as each real pixel
+leaves s01, from the same raw values and settings, and the pixels in recover
+mode are counted for each frame (``RECOVERED``, Leopon-HRU Interface
+Specification, section 5).
 
 3.9 Reconstruction
 ------------------

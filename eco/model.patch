@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py	2026-12-26 07:10:39.069081641 +0000
-+++ b/model/gen_cases.py	2026-12-26 07:18:41.305232145 +0000
++++ b/model/gen_cases.py	2026-12-26 07:27:52.971102778 +0000
 @@ -30,6 +30,7 @@
      "COMMIT":    0x01C,
      "STATUS":    0x020,
@@ -170,7 +170,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return case
  
  
-@@ -847,7 +869,72 @@
+@@ -847,7 +869,80 @@
      return case
  
  
@@ -208,21 +208,29 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.frame(off, [[over(start, rng.randrange(4), 4095) for _ in range(width)] for _ in range(2)], ops=ops)
 +    assert [case.recovered(k) for k in range(4)][:2] == [0, 3 * width] and case.recovered(3) == 0
 +
-+    # 4: settings for W = 2, then frames of one pair back to back, each
++    # 4: a frame of 9,216 pixels, every one recovered, so that the count
++    # carries twice into its upper half
++    wide = recovery_config(width=1024)
++    start = wide["knee_start"]
++    ops = [wait_pclk(STATUS_WAIT)] + case.status_reads(4) + case.registers.program(wide) + commit_and_load()
++    case.frame(wide, [[over(start, (x + y) % 4, 4095) for x in range(1024)] for y in range(9)], ops=ops)
++    assert case.recovered() == 9 * 1024
++
++    # 5: settings for W = 2, then frames of one pair back to back, each
 +    # counting 0 to 2 pixels on either side of another knee start
 +    tiny = recovery_config(width=2, knee_start=0x555)
 +    start = tiny["knee_start"]
-+    ops = [wait_pclk(STATUS_WAIT)] + case.status_reads(4) + case.registers.program(tiny) + commit_and_load()
++    ops = [wait_pclk(STATUS_WAIT)] + case.status_reads(5) + case.registers.program(tiny) + commit_and_load()
 +    case.segment(ops, [], [])
 +    for index in range(TINY_FRAMES):
 +        pair = [over(start, rng.randrange(4), start - int(rng.random() < 0.4)) for _ in range(2)]
 +        case.frame(tiny, [pair], ops=[], flags=SEGMENT_OVERLAP if index else 0)
 +
-+    # 5 + TINY_FRAMES on: frames around each reset, in the order that the
++    # 6 + TINY_FRAMES on: frames around each reset, in the order that the
 +    # testbench runs them
 +    cfg = recovery_config(width=width, knee_start=0xAAA)
 +    start = cfg["knee_start"]
-+    ops = [wait_pclk(STATUS_WAIT)] + case.status_reads(4 + TINY_FRAMES)
++    ops = [wait_pclk(STATUS_WAIT)] + case.status_reads(5 + TINY_FRAMES)
 +    ops += case.registers.program(cfg) + commit_and_load()
 +    case.frame(cfg, mixed(start, 4, 0.3), ops=ops)
 +    case.frame(cfg, mixed(start, 6, 0.8), ops=[])
@@ -233,7 +241,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.frame(cfg, mixed(start, 2, 0.5), ops=[])
 +    case.frame(cfg, mixed(start, 2, 0.5), ops=[])
 +    case.frame(cfg, mixed(start, 3, 0.5), ops=case.registers.program(cfg, force=True) + commit_and_load())
-+    for index in range(5 + TINY_FRAMES, len(case.segments)):
++    for index in range(6 + TINY_FRAMES, len(case.segments)):
 +        assert case.recovered(index) != 0
 +    return case
 +
@@ -243,7 +251,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # ---------------------------------------------------------------
  # main
  # ---------------------------------------------------------------
-@@ -864,6 +951,7 @@
+@@ -864,6 +959,7 @@
      case_reset_apb,
      case_reset_both,
      case_reset_sweep,

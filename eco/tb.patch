@@ -60,7 +60,7 @@ diff -ruN a/tb/hru_tb_defs.svh b/tb/hru_tb_defs.svh
    // Edges of the domain clock, counted from the first edge after the
 diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 --- a/tb/hru_tb_tests.svh	2026-12-26 07:10:39.069431269 +0000
-+++ b/tb/hru_tb_tests.svh	2026-12-26 07:18:37.732459787 +0000
++++ b/tb/hru_tb_tests.svh	2026-12-26 07:29:38.271787547 +0000
 @@ -219,13 +219,18 @@
    // Well-formed frames leave no marker error and count once each.
    task automatic check_clean_end();
@@ -178,7 +178,7 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
  
      // an APB reset in each pclk cycle of the status handshake
      frames = 1;
-@@ -572,19 +606,224 @@
+@@ -572,19 +606,238 @@
      program_and_stream(3);
      frames++;
      wait_pclk(STATUS_PCLK + 2);
@@ -257,6 +257,7 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 +    int first_tiny;
 +    int last_tiny;
 +    int k;
++    int stalls;
 +    load_case("recovered");
 +    out_ready_level = 1;
 +    frame_total = 0;
@@ -266,13 +267,26 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 +        frame_segment[frame_total] = k;
 +      end
 +
-+    // none, every and some pixels recovered, and recovery off, then
-+    // the settings for W = 2
-+    run_segments(0, 4);
++    // none, every and some pixels recovered, and recovery off
++    run_segments(0, 3);
++
++    // A count past 4,095, with input gaps and output stalls, in which a
++    // pixel waits in s01 for the advance.
++    in_gaps   = 1;
++    out_drops = 1;
++    stalls    = ready_stalls;
++    run_segments(4, 4);
++    in_gaps   = 0;
++    out_drops = 0;
++    if (ready_stalls - stalls < 200)
++      fail("too few output stalls in the frame of 9,216 pixels");
++
++    // settings for W = 2
++    run_segments(5, 5);
 +
 +    // frames of one pair, so that snapshots start at every offset from a
 +    // frame end
-+    first_tiny = 5;
++    first_tiny = 6;
 +    last_tiny  = first_tiny + 1;
 +    while ((segment_flags(last_tiny + 1) & SEGMENT_OVERLAP) != 0)
 +      last_tiny++;
@@ -404,7 +418,7 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
      errors   = 0;
      finished = 0;
      lfsr     = 32'h1badf00d;
-@@ -601,12 +840,18 @@
+@@ -601,12 +854,18 @@
      out_ready_level = 0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -424,7 +438,7 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
        "reset_core":  power_on_reset(RESET_CORE_ALONE);
        "reset_apb":   power_on_reset(RESET_APB_ALONE);
        "reset_sweep": power_on_reset(RESET_TOGETHER);
-@@ -615,20 +860,15 @@
+@@ -615,20 +874,15 @@
      monitor_on = 1;
      check_macros();
  

@@ -60,7 +60,7 @@ diff -ruN a/tb/hru_tb_defs.svh b/tb/hru_tb_defs.svh
    // Edges of the domain clock, counted from the first edge after the
 diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 --- a/tb/hru_tb_tests.svh	2026-12-26 07:10:39.069431269 +0000
-+++ b/tb/hru_tb_tests.svh	2026-12-26 07:29:38.271787547 +0000
++++ b/tb/hru_tb_tests.svh	2026-12-26 07:31:16.858953180 +0000
 @@ -219,13 +219,18 @@
    // Well-formed frames leave no marker error and count once each.
    task automatic check_clean_end();
@@ -250,7 +250,7 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 +    wait_outputs(out_limit);
 +  endtask
 +
-+  localparam int TAIL_CLK = 26;
++  localparam int TAIL_CLK = 29;
 +
 +  task automatic test_recovered();
 +    int frames;

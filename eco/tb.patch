@@ -60,7 +60,7 @@ diff -ruN a/tb/hru_tb_defs.svh b/tb/hru_tb_defs.svh
    // Edges of the domain clock, counted from the first edge after the
 diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 --- a/tb/hru_tb_tests.svh	2026-12-26 07:10:39.069431269 +0000
-+++ b/tb/hru_tb_tests.svh	2026-12-26 07:31:16.858953180 +0000
++++ b/tb/hru_tb_tests.svh	2026-12-26 07:33:05.634146701 +0000
 @@ -219,13 +219,18 @@
    // Well-formed frames leave no marker error and count once each.
    task automatic check_clean_end();
@@ -305,7 +305,7 @@ diff -ruN a/tb/hru_tb_tests.svh b/tb/hru_tb_tests.svh
 +    k = last_tiny + 1;
 +    run_segments(k, k);
 +    frames = 0;
-+    while (frame_segment[frames + 1] <= k && frames < frame_total)
++    while (frames < frame_total && frame_segment[frames + 1] <= k)
 +      frames++;
 +
 +    // A core reset in the middle of a frame keeps both registers until

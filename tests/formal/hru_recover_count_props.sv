@@ -84,12 +84,13 @@ module hru_recover_count_props #(
   // Assumptions
   // ---------------------------------------------------------------
 
-  // The last pixel of a frame leaves s01 at least eight edges before
-  // frame_done is sampled, and the next frame's first pixel one edge after
-  // it at the earliest.
+  // The proof asks only that the last pixel of a frame leaves s01 three
+  // edges before frame_done is sampled, and the next frame's first pixel
+  // one edge after it at the earliest. The stripe controller leaves seven
+  // at least (W = 4 with no stall), so the margin is four edges.
   always_comb begin
     if (frame_done) begin
-      assume ((quiet >= 4'd7) & ~(adv & pix_s01));
+      assume ((quiet >= 4'd2) & ~(adv & pix_s01));
     end
   end
 

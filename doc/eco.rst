@@ -54,7 +54,7 @@ The two counts are equal for every frame that leaves the block:
   leaves exactly once, since the output register and skid buffer neither
   lose nor repeat a result (specification, section 4.6). Pairs discarded
   while the controller waits for ``in_sof`` never reach s01 as pixels.
-* The last pixel of a frame leaves s01 at least eight edges before
+* The last pixel of a frame leaves s01 at least seven edges before
   ``frame_done`` is sampled, and the first pixel of the next frame leaves
   s01 one edge after it (section 3.2).
 
@@ -116,11 +116,11 @@ the shadow ``RECOVER`` and ``KNEE_START``.
 
 Let E be the edge at which the last pad of the last flush row enters s01,
 so that ``frame_done`` is high and sampled at E+1. The last real pixel of
-the frame left s01 when the next token entered, and at least a pad, a
-second pad for W = 2 and two flush rows of a pair and its pads follow it,
-so it left at E-7 or earlier. Its compares are registered at that edge, its
-hits reach the low half one edge later and the carry the high half and the
-flag one more, all by E-4. The next frame's ``in_sof`` pair can be taken at
+the frame left s01 when the next token entered, and at least a pad and two
+flush rows of a pair and its pad follow it, so it left at E-6 or earlier
+(E-6 at W = 4, E-7 at W = 2, whose rows take a second pad). Its compares
+are registered at that edge, its hits reach the low half one edge later and
+the carry the high half and the flag one more, all by E-3. The next frame's ``in_sof`` pair can be taken at
 E+1 at the earliest, leaves s01 at E+2 and reaches the low half at E+3,
 after the clear at E+1. An assertion in the unit checks that no hit or
 carry is in flight at a frame end.

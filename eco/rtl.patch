@@ -261,7 +261,7 @@ diff -ruN a/rtl/hru_config_cdc.sv b/rtl/hru_config_cdc.sv
      if (prst) begin
 diff -ruN a/rtl/hru_recover_count.sv b/rtl/hru_recover_count.sv
 --- a/rtl/hru_recover_count.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/hru_recover_count.sv	2026-12-26 07:04:37.105511357 +0000
++++ b/rtl/hru_recover_count.sv	2026-12-26 07:48:45.731251603 +0000
 @@ -0,0 +1,112 @@
 +// ---------------------------------------------------------------
 +// hru_recover_count.sv    Count of pixels in recover mode
@@ -333,7 +333,7 @@ diff -ruN a/rtl/hru_recover_count.sv b/rtl/hru_recover_count.sv
 +
 +  // The count is split in two halves with the carry registered between
 +  // them, and saturation is kept as a flag until the frame ends. The last
-+  // pixel of a frame leaves s01 at least eight edges before frame_done,
++  // pixel of a frame leaves s01 at least seven edges before frame_done,
 +  // so the carry and the flag have settled by then, and no hit is in
 +  // flight when the count restarts.
 +  assign low_sum = {1'b0, low} + 13'(hits);

@@ -27,3 +27,4 @@ cts_03,2026-12-26,d49e403+,clock tree,15.3,0,2.5,0,0,,99458,"SRAM feed search ov
 release_1_0,2026-12-26,6850d4d,sign-off,15.6,0,3.6,0,0,43949,99458,"release run from a clean clone: SIGNOFF PASS, 29 passed, all own checks pass; drop 0.88% VDD, 1.40% VSS; stage spread 56.8 ps; SRAM pins within 24.4 ps of the mean; 107 hold buffers"
 ci_01,2026-12-26,6850d4d,ci,,,,,,,,"bash .ci/run on a clean clone: 12 passed, 0 failed in 1,711 s (28.5 min); steps side by side, layout check 1,366 s"
 clock_slew_01,2026-12-26,728163e,ECO clock,15.3,,3.5,,0,,99460,"release 1.0 layout, SRAM gate feeds repaired, rerouted and extracted by the flow's script; gate clock pins 44.3 to 67.3 ps at SS (89.0 to 122.6); worst clock tree pin 85.0 ps against the 100 ps ECO limit; SRAM pins within 15.5/12.7/10.3 ps of the mean; slack from the layout tool's timer, not sign-off"
+views_02,2026-12-26,086bde8,views,10.6,0,2.4,,,,,"release 1.1 views from the ECO layout (final.def 2dd54319); SPEF is the ECO extraction, the layout tool's own reads 1.161 times its median net capacitance; netlist+SPEF+SDC in OpenSTA against the flow timer, no sign-off: func SS setup 10.60 against 10.30 ps, FF hold 2.42 against 2.41 ps; Liberty port slacks within 0.5 ps of the netlist run on pixel ports; OpenSTA applies no clock path limit"

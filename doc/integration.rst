@@ -217,13 +217,14 @@ are given in the Leopon-HRU Interface Specification, section 4.4.
 7.1 Files
 ---------
 
-``make views`` builds the hand-off views into ``build/hru/views/``, running
-synthesis and the layout flow first where their inputs have changed. Every
-view is taken from the routed database and the files written with it
-(``final.odb``, ``final.def``, ``final.gds`` and ``final.v``), so all of them
-describe the same layout. The views are written again only when the hash of
-an input in ``build/hru/views.inputs`` changes, as for the layout stages.
-None of them is kept in the repository.
+``make eco-views`` builds the hand-off views of release 1.1 into
+``build/eco/views/`` from the ECO layout and the files written with it in
+``build/eco/`` (``final.odb``, ``final.def``, ``final.gds``, ``final.v`` and
+the extraction ``6_eco.spef``), so all of them describe the same layout. The
+views are written again when the hash of an input in ``build/eco/views.inputs``
+changes, or when the extraction, the GDS or the netlist is newer than its copy.
+None of them is kept in the repository. The views of release 1.0 came from
+``make views``, into ``build/hru/views/``, with the same script.
 
 The files are listed below.
 
@@ -242,16 +243,25 @@ File               Content                                                    Ma
                                                                               the SS libraries only
 ``hru_ff.lib``     timing model at FF, 0.77 V, 0 C                            ``write_timing_model`` in a session with
                                                                               the FF libraries only
-``hru.v``          final netlist with scan, clock tree, fill and SRAM         copy of ``final.v``, the netlist that
-                   instances                                                  ``make equiv`` proves
-``hru_ss.spef``    parasitics of the routed layout                            ``extract_parasitics`` with the kit's
-                                                                              ``rcx_patterns.rules``
-``hru_ff.spef``    the same parasitics                                        copy of ``hru_ss.spef``
+``hru.v``          final netlist with scan, clock tree, fill and SRAM         copy of ``final.v``
+                   instances
+``hru_ss.spef``    parasitics of the routed layout                            copy of ``6_eco.spef``, the extraction
+                                                                              made as sign-off extracts
+``hru_ff.spef``    the same parasitics                                        copy of ``6_eco.spef``
 ``hru_func.sdc``   constraints of the ``func`` mode, with the port delays     resolved copy of the mode's sign-off
-                   resolved and the clock insertion delays stated             constraints
+                   resolved, the clock insertion delays stated and the        constraints and the clock path
+                   clock path transition limit                                transition limit
 ``hru_shift.sdc``  constraints of the ``shift`` mode, with the port delays    resolved copy of the mode's sign-off
-                   resolved and the clock insertion delays stated             constraints
+                   resolved, the clock insertion delays stated and the        constraints and the clock path
+                   clock path transition limit                                transition limit
 =================  =========================================================  ========================================
+
+Two kinds of view changed in release 1.1. The SPEF files are the sign-off
+style extraction, where release 1.0 handed over the layout tool's own. On
+the ECO layout that extraction reads 1.161 times the median net capacitance
+of the hand-off SPEF and 8.4% more in total (runs/views_02). The SDC copies
+and the constraints of the timing models hold the clock path transition
+limit of release 1.1. The other views are made as in release 1.0.
 
 7.2 Abstract
 ------------
@@ -260,7 +270,8 @@ The top must route nothing over the block. Every signal layer is blocked
 over the whole die. M8 and M9 carry only the supply, so there the abstract
 gives the straps as ``VDD`` and ``VSS`` pins and blocks M8 in one column
 over the via stacks under each M9 strap, where the stacks land between the
-fingers.
+fingers. The ECO moves no pin and no supply shape, and the abstract of
+release 1.1 equals that of release 1.0 byte for byte (runs/views_02).
 
 7.3 Timing models
 -----------------
@@ -268,32 +279,46 @@ fingers.
 Each Liberty view is written in a session that loads only its own corner,
 because a session with several corners gives the fast view the slow
 clock-to-output and hides hold misses at the top. Each session reads the LVT,
-RVT and SLVT libraries of its corner, the SRAM's single view and the extracted
-parasitics. The constraints are a copy of the ``func`` constraints without the
-``set_driving_cell`` lines, because the driving cell on the clock port would
-otherwise be counted into every arc. The models therefore hold the arcs of the
-``func`` mode, in which ``scan_en`` and ``scan_mode`` are held at 0 and have
-none, and ``apb_wdata[31:30]``, which no register reads, have none either.
-Every other input has setup and hold arcs and every output a clock-to-output
-arc, against ``clk`` or ``pclk`` as the port budgets assign them (Leopon-HRU
-Highlight Recovery Unit specification, section 6.6). The library's ``comment``
-gives the mean clock insertion delay from each clock pin to the registers, and
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``pclk``
-give its range. The SRAM macros have a typical-only timing view, so every
-figure in the block's views that passes through an SRAM is an estimate.
+RVT and SLVT libraries of its corner, the SRAM's single view and the hand-off
+parasitics. The constraints are the ``func`` constraints and the clock path
+transition limit, copied without the ``set_driving_cell`` lines, because the
+driving cell on the clock port would otherwise be counted into every arc.
+The models therefore hold the arcs of the ``func`` mode, in which
+``scan_en`` and ``scan_mode`` are held at 0 and have none, and
+``apb_wdata[31:30]``, which no register reads, have none either. Every other
+input has setup and hold arcs and every output but the constant
+``apb_rdata[31]`` a clock-to-output arc, against ``clk`` or ``pclk`` as the
+port budgets assign them (Leopon-HRU Highlight Recovery Unit specification,
+section 6.6). The library's ``comment`` gives the mean clock insertion delay
+from each clock pin to the registers, and ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``pclk`` give its range. The SRAM
+macros have a typical-only timing view, so every figure in the block's views
+that passes through an SRAM is an estimate.
 
 The setup and hold arcs already hold the block's own derates (Leopon-HRU
 Highlight Recovery Unit specification, section 6.2). The clock-to-output arcs
 do not, so the top must apply its 5% cell derate to the block's instance as to
 any other cell. The top's clock uncertainty is applied to the block's checks
-as well.
+as well. Placed in a top that way, the views give port slacks within 0.5 ps of
+the flat netlist on the pixel ports and within 4.8 ps on the APB and scan
+ports (runs/views_02).
+
+The clock path transition limit is not in the Liberty views. Their ``clk``
+and ``pclk`` pins keep the transition limit of the kit's tables, 319.7 ps at
+SS. The top must drive both clocks as section 8 requires and keep their
+transition at the block's pins within 100 ps (Leopon-HRU Highlight Recovery
+Unit specification, section 6.5).
 
 7.4 Parasitics and netlist
 --------------------------
 
+From release 1.1 the SPEF is extracted as sign-off extracts, with OpenROAD's
+extractor, the kit's rules and the kit's cut resistances on the via layers.
 The kit has one set of extraction rules, so ``hru_ss.spef`` and
 ``hru_ff.spef`` hold the same parasitics. The top reads them with its SS and
-FF corners, which take the cell delays from their own libraries.
+FF corners, which take the cell delays from their own libraries. The
+netlist with this SPEF and the hand-off SDC gives the flow's worst setup and
+hold slack within 0.4 ps in both modes at SS and FF (runs/views_02).
 
 The two always-enabled clock gates of the free-running branch (Leopon-HRU
 Highlight Recovery Unit specification, section 6.3) hold their enable at 1.
@@ -318,6 +343,12 @@ reads as SS unless the Tcl variable ``corner`` is set to ``fast`` before it
 is read. It propagates the clocks unconditionally, since the netlist holds
 the clock tree. Everything else, the input driving cell included, is as in
 the source.
+
+From release 1.1 each copy ends with the lines of the clock path transition
+limit, 100 ps at every pin of the clock network, which name their own source
+file. The layout tool's timer checks it on the layout, where the worst pin
+reads 85.2 ps at SS. OpenSTA reads it without a message but checks no pin
+against it, so a top timed in OpenSTA gets no report of it (runs/views_02).
 
 8. Top-level constraints
 ========================

@@ -29,6 +29,7 @@ $(ECO_SRC)/.done: $(ECO_BUILD)/src.inputs
 	    echo "apply $$patch"; \
 	    patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_BUILD)/gen_cases.log
 	@touch $@
 
 eco-src: $(ECO_SRC)/.done
@@ -60,7 +61,7 @@ ECO_INPUTS := $(ECO_START) $(ECO_START_SPEF) $(ECO_BUILD)/patch.tcl flow/setting
 $(ECO_BUILD)/eco.inputs: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-$(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/placed.def $(ECO_BUILD)/final.odb $(ECO_DEF) $(ECO_BUILD)/final.v &: $(ECO_BUILD)/eco.inputs
+$(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.spef $(ECO_BUILD)/placed.def $(ECO_BUILD)/final.odb $(ECO_DEF) $(ECO_BUILD)/final.v &: $(ECO_BUILD)/eco.inputs
 	@rm -f $(ECO_BUILD)/6_eco.odb
 	ECO_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_SDC="$(ECO_SDC)" \
 	    $(PNR) -exit flow/eco.tcl > $(ECO_BUILD)/6_eco.log 2>&1 \
@@ -94,7 +95,13 @@ eco: eco-synth
 
 # The project's checks of the release run on the ECO's layout, netlist and
 # bench, with its constraints, and write under the ECO's build folder.
-ECO_CHECK_VARS := DESIGN=$(ECO_DESIGN) CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/6_eco.spef \
+# The ECO's bench is passed by its files, never by DESIGN, which would give
+# the release's synthesis the patched RTL.
+ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ECO_BENCH_INC   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["inc"]))')
+
+ECO_CHECK_VARS := BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_INC="$(ECO_BENCH_INC)" \
+                  CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/6_eco.spef \
                   CHECK_DIR=$(ECO_BUILD)/checks STAGE_SLACK_TABLE=$(ECO_BUILD)/stage_slack.txt \
                   CLOCK_EXTRA_SDC=constraints/hru_eco_clock.sdc VT_DEF=$(ECO_DEF) POWER_DIR=$(ECO_BUILD)/power \
                   SCAN_SIM_DEF=$(ECO_DEF) SCAN_SIM_DIR=$(ECO_BUILD)/scan_sim \

@@ -141,16 +141,39 @@ proc patch_net {reference} {
       return $net
     }
     port {
-      set bterm [$::block findBTerm $name]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "eco: no port $name"
-      }
-      return [$bterm getNet]
+      return [port_tap $name]
     }
     default {
       error "eco: reference $reference is not handled"
     }
   }
+}
+
+# New logic reads a port through a buffer of its own beside the pin, so
+# that every port still meets a buffer before any logic.
+set port_taps {}
+proc port_tap {name} {
+  if {[dict exists $::port_taps $name]} {
+    return [dict get $::port_taps $name]
+  }
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set index [dict size $::port_taps]
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] "eco1_port_buffer_$index"]
+  set net [odb::dbNet_create $::block "eco1_port_$index"]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $net
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "eco: port $name has no pin"
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::added_cells $buffer
+  dict set ::port_taps $name $net
+  return $net
 }
 
 proc scan_master {master} {

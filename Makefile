@@ -21,6 +21,7 @@ all: synth
 -include flow/flow.mk
 include tools/tools.mk
 include flow/eco.mk
+include tests/formal/formal.mk
 
 PLACED_DEF  ?=
 EARLY_INPUT := $(if $(PLACED_DEF),$(PLACED_DEF),$(BUILD)/synth.v)
@@ -78,7 +79,7 @@ OWN_CHECKS := floorplan-check reset-sim scan-sim
 -include scripts/checks.mk
 
 CI_STEPS := mutants coverage synth flow equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test \
-            eco-bench
+            eco-src eco-bench eco-formal eco-formal-test
 CI_DIR   := build/ci
 CI_JOBS  ?= 4
 
@@ -87,6 +88,7 @@ CI_JOBS  ?= 4
 CI_NEEDS_flow := synth
 $(foreach step,equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test, \
   $(eval CI_NEEDS_$(step) := flow))
+$(foreach step,eco-bench eco-formal eco-formal-test,$(eval CI_NEEDS_$(step) := eco-src))
 
 # Each step writes its own log and result, so that the console shows each
 # log whole once the step ends, and the last line counts them.

@@ -18,40 +18,56 @@ the power straps. A routed picture with the straps is in `runs/`.
 
 ## Status
 
-The block is signed off. Release 1.0 is the layout that `make signoff`
-builds at commit 6850d4d. Its release run (38 minutes with the build, 8
-jobs, from a clean checkout) ended
+Two releases stand in this repository.
+
+**Release 1.0** is signed off. It is the layout that `make flow` builds
+from the RTL of `rtl/`, and its release run at commit 6850d4d (38 minutes
+with the build, 8 jobs, from a clean checkout) ended
 
     SIGNOFF PASS hru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-and the project's own checks passed on the same layout: stage slack, fanout,
-Vt share, idle power, clock report, floorplan and scan check, and the reset
-and scan simulations (runs/release_1_0). `signoff/pending` is empty.
+with every own check passing on the same layout (runs/release_1_0). Its
+known weakness is the clock-tree slew at the SRAM clock gates, up to 122.6
+ps at SS (101.1 ps at TT), where no constraint bounded clock-path
+transitions (runs/clock_slew_01). It keeps that figure.
 
-Still open, with no target missed:
+**Release 1.1** adds the read-only register `RECOVERED` (Leopon-HRU ECO 1:
+Recovered-Pixel Count) as a functional ECO on the routed layout of release
+1.0, and bounds clock-path transitions to 100 ps. It is not signed off yet.
+`make eco` applies `eco/*.patch` to a copy of the sources, synthesizes it,
+and runs the ECO stage (`flow/eco.tcl`) on release 1.0's routed database.
+Its configuration is `signoff/hru_eco.toml`. Done so far (runs/eco_01):
 
-* Mutants: 27 of 30 are caught (bar 26) and 19 of 20 in control (bar 14).
-  Two survivors change only clock-gate activity (the root gate enable and a
-  zero-weight knee term), which the bench cannot see without reaching into
-  the design, and two are reset values of the stripe controller whose effect
-  no run has shown (runs/mutants_01).
-* The worst hold slack is +3.6 ps at FF. The flow reads port-input paths
-  up to 1.1 ps better than sign-off, a little more than its 1 ps margin
-  (runs/hold_01).
-* The hand-off SPEF is written by the layout tool's own extractor, which
-  reads about 17% more capacitance on the median net than sign-off's
-  (runs/views_01).
-* SRAM timing and power rest on the macro's typical-only view and are
-  estimates.
+* The bench on the patched copy passes (16 items), with new tests of
+  `RECOVERED`, and the mutants catch 27 of 30 (19 of 20 in control). Two
+  proofs cover what no run reaches: the count's saturation and the
+  register's upper bits (`make eco-formal`, which fails on faulty copies
+  with `make eco-formal-test`).
+* The ECO layout adds 778 cells, removes 92 of the old read-data cones and
+  moves or resizes only SRAM feed buffers and two cells named in the frozen
+  table. The sign-off command's checks of equivalence with the patched
+  netlist, structure, crossings, placement, macros, grid and slack passed on
+  the ECO layout before its last two fixes.
+* The project's checks pass on the ECO layout: stage slack (61.8 ps spread),
+  fanout, Vt share, clock report with the 100 ps limit in every corner and
+  mode (worst pin 85.1 ps at SS), reset simulation.
 
-The RTL was frozen at commit a8065e0. Every later RTL change has its reason
-from a report, a review or a failing test in `runs/` (stage_02, stage_03).
+Open for release 1.1: a whole sign-off run of the ECO configuration on the
+layout of the current commit and its release run from a clean checkout,
+the floorplan and scan check and the scan simulation on the ECO layout,
+idle power and the per-stage table regenerated for it, and the port-input
+hold at FF (2.4 ps on `in_g[20]` in OpenSTA on the hand-off views,
+runs/views_02).
+
+Still open from release 1.0: the mutant survivors of the stripe controller's
+reset values and of the clock-gate enables (runs/mutants_01), and SRAM
+timing and power rest on the macro's typical-only view and are estimates.
 
 ## Targets and measured figures
 
 The figures below come from the release run on the layout of commit
 6850d4d (runs/release_1_0) and from the project's own checks on the same
-layout.
+layout. The figures of the ECO layout of release 1.1 are in runs/eco_01.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
@@ -61,6 +77,7 @@ layout.
 | Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean arrival | met; worst pixel input +24.9 ps, output +107.7 ps at SS | sign-off sdc, slack |
 | Port register skew | 30 ps | 16.4 ps | sign-off clocks |
 | SRAM clock pins against the register mean | 30 ps | +24.4 ps (SS), +14.9 (TT), -11.2 (FF) | make clock-report |
+| Clock path transition, from release 1.1 | 100 ps at every pin | 1.0: 122.6 ps at SS, no limit set; 1.1 ECO layout: 85.1 / 72.1 / 67.2 ps (SS / TT / FF) | make clock-report |
 | Latency, every pixel | at most 36 cycles | 36 cycles | bench (workload) |
 | Throughput at W = 1024 | at least 1.986 pixels a cycle | 1.9964 | bench (workload) |
 | Outline | height 1.25 x width, 62% start, die at most 67,900 um2 | core 231.066 x 288.900 um, die 67,883 um2 | floorplan check, sign-off goals |
@@ -106,11 +123,15 @@ a line `N passed, N failed`.
 CI runs independent steps side by side, four at a time, and took 28.5
 minutes on a clean clone of commit 6850d4d, 12 steps passed (runs/ci_01).
 
-Other targets: `make synth`, `make flow` (floorplan to GDS; stages restart
-from the one whose inputs changed), `make views` (the hand-off views),
-`make signoff` (the whole sign-off and the project's own checks;
-`SIGNOFF_FLAGS=--release` gives the release run), `make stage-table`,
-`make checks-test` (the own checks, each seen to fail on a bad input).
+CI also runs the ECO's bench on the patched copy and its two proofs.
+
+Other targets: `make synth`, `make flow` (floorplan to GDS of release 1.0;
+stages restart from the one whose inputs changed), `make views` (the
+hand-off views), `make eco` and `make eco-views` (release 1.1's layout and
+views), `make signoff` (the whole sign-off of both releases and the
+project's own checks; `SIGNOFF_FLAGS=--release` gives the release runs),
+`make stage-table`, `make checks-test` (the own checks, each seen to fail
+on a bad input).
 
 `build/` holds every generated file. It may be a link to a cache folder;
 without one, `.ci/run` makes a plain folder.
@@ -118,7 +139,8 @@ without one, `.ci/run` makes a plain folder.
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its
-configuration is `signoff/hru.toml`, with the locked limits in
+configurations are `signoff/hru.toml` and, for release 1.1,
+`signoff/hru_eco.toml`, with the locked limits in
 `signoff/hru.limits.toml`), OpenROAD for the routed layout's extraction and
 the pictures, KLayout for the GDS merge, Verilator, Python 3 and GNU make. Synthesis, place and route,
 simulation and equivalence tools are named only in `tools/`, whose

@@ -382,7 +382,9 @@ The findings of the review of ECO 1 are listed below in the same form.
      - ``RECOVERED`` is defined in the interface specification as the count
        of the frame's real pixels in recover mode, taken as each enters
        the pipeline, with both differences stated.
-     - reset_core (core reset in a frame's tail), workload
+     - recovered (a core reset 23 cycles after a frame end discards the
+       frame's last results, and the first access returns the full count),
+       workload
    * - E5
      - The plan left the interface specification unchanged. A read of
        ``FRAMES`` and a later read of ``RECOVERED`` can straddle a snapshot
@@ -391,8 +393,10 @@ The findings of the review of ECO 1 are listed below in the same form.
      - Register map, fields, error responses, status, reset tables and
        concurrent requests updated for release 1.1, with the read order
        ``FRAMES``, ``RECOVERED``, ``FRAMES`` for a matching pair.
-     - apb (0x028 read, write error, 0x02C unmapped), reset runs (first
-       access after each reset)
+     - apb (0x028 read, write error, 0x02A to 0x03C unmapped), recovered
+       (reads of ``FRAMES``, ``RECOVERED``, ``FRAMES`` over 600 small
+       frames, first access after each reset), eco-formal (read data of
+       0x028)
    * - E6
      - No run reaches saturation. 16,777,215 pixels take 8.4 million
        cycles, about 160 s of the bench, so the saturated value and the
@@ -402,13 +406,15 @@ The findings of the review of ECO 1 are listed below in the same form.
        count equal to the hits since the last frame end.
      - eco-formal, which fails on a copy without the saturation flag
    * - E7
-     - The plan's edge count was one edge off for the next frame's first
-       pixel.
+     - The plan's edge counts were one edge off: the next frame's first
+       pixel reaches the count an edge earlier, and at W = 4 the last pixel
+       leaves s01 six edges before the frame end is sampled, not seven.
      - minor
      - Text corrected, and an assertion in the unit checks that no hit or
        carry is in flight at a frame end.
-     - back-to-back frames of W = 2, H = 1 with ``in_sof`` offered in
-       every cycle
+     - recovered (frames of W = 2, H = 1 with ``in_sof`` offered in every
+       cycle), eco-formal (proved with three edges of settling, the
+       design leaving six)
    * - E8
      - The clock-path slew repair is no part of the register change, and
        the specification had no clock-path limit to meet. At SS, 23 gate

@@ -100,7 +100,9 @@ eco: eco-synth
 ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 ECO_BENCH_INC   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["inc"]))')
 
-ECO_CHECK_VARS := BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_INC="$(ECO_BENCH_INC)" \
+ECO_BENCH_DEFS  := $(shell python3 -c 'import json; print(" ".join("-D" + d.replace(chr(34), chr(92) + chr(34)) for d in json.load(open("$(ECO_DESIGN)"))["bench"].get("defines", [])))')
+
+ECO_CHECK_VARS := BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_INC="$(ECO_BENCH_INC)" BENCH_DEFINES='$(ECO_BENCH_DEFS)' \
                   CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/6_eco.spef \
                   CHECK_DIR=$(ECO_BUILD)/checks STAGE_SLACK_TABLE=$(ECO_BUILD)/stage_slack.txt \
                   CLOCK_EXTRA_SDC=constraints/hru_eco_clock.sdc VT_DEF=$(ECO_DEF) POWER_DIR=$(ECO_BUILD)/power \
@@ -114,10 +116,12 @@ $(addprefix eco-,stage-slack stage-table fanout vt-share idle-power clock-report
 	    STAGE_LAYOUT="the ECO layout of commit $$(git rev-parse --short HEAD)"
 
 # The ECO places and stitches into the routed layout, so its floorplan is
-# checked on its layout before fill and its chains on the final one.
+# checked on its layout before fill and its chains on the final one. The
+# channel rule judges only the ECO's own cells there, since the release's
+# were judged on its placed layout, before the tree and the ties.
 eco-floorplan-check: $(ECO_DEF)
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/placed.def --chains-def $(ECO_DEF) --netlist $(ECO_BUILD)/synth.v \
-	    --settings flow/settings.tcl
+	    --settings flow/settings.tcl --start-def $(FINAL_DEF)
 
 # ===============================================================
 # Checks of the patched sources

@@ -388,23 +388,47 @@ if {[llength $unplaced]} {
   error "eco: [llength $unplaced] new cells have no placed neighbour"
 }
 
-# Start cells are locked while the new cells are legalized, so that only
-# new cells move.
-proc legalize {} {
+# Start cells and the SRAM feed repeaters are locked while the ECO places
+# and repairs, so that only new cells move. The repair commands legalize
+# what they insert and move start cells that are merely held.
+proc lock_start {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::start_status $name] && [dict get $::start_status $name] ne "LOCKED"
-        && [dict get $::start_status $name] ne "FIRM"} {
+    if {([dict exists $::start_status $name] && [dict get $::start_status $name] ni {LOCKED FIRM})
+        || [string match "*__clk_repeater*" $name]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+}
+
+proc unlock_start {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $::start_status $name]} {
       $inst setPlacementStatus [dict get $::start_status $name]
+    } elseif {[string match "*__clk_repeater*" $name]} {
+      $inst setPlacementStatus PLACED
     }
   }
+}
+
+# The channels beside the SRAM pin edges carry soft blockages, which the
+# detailed placer ignores. Hard copies keep new cells out of them while
+# they are legalized.
+proc legalize {} {
+  lock_start
+  set hard {}
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend hard [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  detailed_placement
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
+  unlock_start
   check_placement
 }
 
@@ -662,11 +686,13 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 set_dont_touch $start_cells
 set_dont_touch $start_nets
+lock_start
 set_dont_use $slvt_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $eco_setup_margin
+unlock_start
 unset_dont_touch $start_nets
 legalize
 
@@ -745,6 +771,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set before [net_pins]
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  lock_start
   set_dont_use $slvt_cells
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   read_constraints
@@ -755,6 +782,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_repair_margin
   unset_dont_use $slvt_cells
   set_dont_use $dont_use_cells
+  unlock_start
   legalize
   set changed [reroute_changed $before]
   puts "eco: [llength $changed] nets to route again"

@@ -289,7 +289,7 @@ def check_outline(layout, settings, synth_area, report):
     return (left, bottom, right, top)
 
 
-def check_srams(layout, srams, core, settings, report):
+def check_srams(layout, srams, core, settings, report, judged=frozenset()):
     halo = float(settings["macro_halo"])
     keepout = float(settings["supply_keepout"])
     channel_keepout = float(settings["channel_keepout"])
@@ -336,6 +336,8 @@ def check_srams(layout, srams, core, settings, report):
                           for b in layout["blockages"])
             report.need(covered, f"channel {low:.2f}-{high:.2f} um, y {bottom:.2f}-{top:.2f}, has no placement blockage")
         for name, (master, x, y, _) in layout["components"].items():
+            if name in judged:
+                continue
             if low < x < high and not band[0] <= y < band[1] and not CHANNEL_CELLS.match(master):
                 report.need(False, f"channel {low:.2f}-{high:.2f} um holds {name} ({master}), not a buffer")
 
@@ -526,6 +528,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains-def", help="layout whose scan chains are checked, the placed one if not given")
+    parser.add_argument("--start-def", help="layout that an ECO started from, whose cells the channel rule "
+                                            "judged on that layout and skips here")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -540,7 +544,8 @@ def main():
         layout = read_def(arguments.def_file)
         core = check_outline(layout, settings, synth_area, report)
         srams = sram_geometry(layout, macros)
-        channels, band = check_srams(layout, srams, core, settings, report)
+        judged = frozenset(read_def(arguments.start_def)["components"]) if arguments.start_def else frozenset()
+        channels, band = check_srams(layout, srams, core, settings, report, judged)
         check_pins(layout, channels, band, report)
         check_layers(layout, settings, report)
         if arguments.chains_def:

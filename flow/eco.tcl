@@ -511,7 +511,12 @@ proc distance_to {place x y} {
 # branch, so that it stands at the same level of the tree.
 set eco_leaf_reach  30.0
 set eco_leaf_fanout 20
-set eco_group_reach 40.0
+set eco_group_reach 30.0
+
+# A new leaf hangs one wire further from its trunk than the release's
+# leaves, so it takes the next larger clock buffer to stay under the
+# insertion cap of the specification, section 6.5.
+set eco_leaf_buffer BUFx8_ASAP7_75t_L
 set leaves_of {}
 set new_on_leaf {}
 set far {}
@@ -544,7 +549,7 @@ foreach entry $eco_added_registers {
   puts [format "eco: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-set leaf_master [$db findMaster $clock_leaf_buffer]
+set leaf_master [$db findMaster $eco_leaf_buffer]
 set new_leaves 0
 set sibling_leaf {}
 dict for {root members} $far {

@@ -38,7 +38,7 @@ Cells of the same cones in release 1.0          126
 3. Steps and what failed on the way
 ===================================
 
-The stage was run five times before this record. What each run showed and
+The stage was run seven times before this record. What each run showed and
 the fix that followed are listed below.
 
 * Run 1 stopped at the dead-cone sweep, which met a net it had already
@@ -59,17 +59,27 @@ the fix that followed are listed below.
   with 29 slew misses against the provisional clock-path limit, all on the
   SRAM gate feeds. The feed repair of run record clock_slew_01 was then
   added to the stage.
-* Run 5 gave the layout below. The sign-off command's frozen comparison
-  failed on the two slot-2 SRAM gates, whose driver changed to the new
-  repeaters, and its electrical check failed on 24 APB inputs that the
-  copied cones read without a buffer. The stage's record now names the start
-  cells that a new clock cell drives, and every port that the patch reads
-  gets a buffer of its own beside its pin.
-
-Two start cells (``u_regs.regs[7]`` and ``u_stripe._1634_``) moved by one
-site in run 5, although every start cell is locked while new cells are
-legalized. The cause was not found. They are named in the frozen table's
-exceptions, and they count in ``cells_moved``.
+* Run 5's layout failed the sign-off command's frozen comparison on the
+  two slot-2 SRAM gates, whose driver changed to the new repeaters, and
+  its electrical check on 24 APB inputs that the copied cones read without
+  a buffer. The stage's record now names the start cells that a new clock
+  cell drives, and every port that the patch reads gets a buffer of its
+  own beside its pin.
+* Run 6 moved four start cells by a site or two, although they were locked
+  while new cells were legalized. A probe after each step showed that the
+  repair commands moved them while legalizing what they inserted, since
+  they were only held from sizing. Start cells are now locked through
+  repair as well. The floorplan check, run on the ECO layout with its
+  channel rule on the ECO's own cells, found 42 new gates in the channel
+  between slot 1 and slot 2, where the detailed placer ignores the soft
+  blockages. Hard copies of the channel blockages now stand while new
+  cells are legalized.
+* Run 7 passed every project check but the clock report: the latest
+  register stood at 351.0 ps at SS, over the 350 ps cap, on the new leaves
+  of the free-running branch (361 to 376 ps at their clock pins, 46 um of
+  wire from their trunk buffer). New leaves now take ``BUFx8`` and group
+  registers within 30 um.
+* Run 8 gave the layout below.
 
 4. Results
 ==========

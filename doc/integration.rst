@@ -413,6 +413,22 @@ Figure (ps)                            SS          TT          FF
 ``pclk``, mean register arrival        129.5       98.2        80.2
 =====================================  ==========  ==========  ==========
 
+The ECO layout of release 1.1 keeps the tree of release 1.0 and adds seven
+leaf buffers for the new registers and repeaters on the SRAM gate feeds. Its
+figures, from the project's clock report on that layout (runs/eco_01), are
+listed below. The top uses them for release 1.1.
+
+=====================================  ==========  ==========  ==========
+Figure, release 1.1 (ps)               SS          TT          FF
+=====================================  ==========  ==========  ==========
+``clk``, mean register arrival         326.8       245.9       200.2
+``clk``, latest clock pin              369.3       279.6       229.4
+``clk``, SRAM pins from the mean       14.8        11.8        9.4
+``clk``, port registers from the mean  16.9        12.3        9.8
+``pclk``, mean register arrival        132.8       100.4       81.9
+Clock-path transition, worst pin       85.0        72.0        67.8
+=====================================  ==========  ==========  ==========
+
 The port budgets count from the mean register arrival, so the top balances
 the block's ``clk`` pin to its neighbours' registers with the mean arrival
 above as the block's latency, as the Liberty views state it. The SRAM clock
@@ -462,6 +478,24 @@ Idle standard-cell power is 2.6% of full load at TT and 5.5% at SS, against
 the specification's 15%. In blanking the root clock gate stops every
 datapath stage, so what remains is leakage and the free-running branch of
 the stripe controller and the registers.
+
+Release 1.1 adds the count of ``RECOVERED`` on the free-running branch. The
+same workload on its ECO layout gives the figures below at TT, from
+``make eco-idle-power`` (runs/eco_01).
+
+======================================  =============  =============
+Figure, release 1.1 (mW)                Full load, TT  Idle, TT
+======================================  =============  =============
+Registers                               29.07          1.05
+Combinational logic                     18.77          0.12
+Clock tree and gates                    10.24          0.58
+Standard cells                          58.09          1.75
+SRAMs, from the macro view (estimate)   22.16          1.29
+======================================  =============  =============
+
+Idle standard-cell power is 3.0% of full load in release 1.1. The new
+registers and leaves of the free-running branch take most of the 0.23 mW
+that blanking gains.
 
 The SRAM figures come from the macro's typical-only view and are estimates.
 The view charges 2.69 pJ for every clocked cycle of a macro, and the line

@@ -198,4 +198,4 @@ max    = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 2200

@@ -771,6 +771,12 @@ Well taps                                       6,648
 SRAM macros                                     10
 ==============================================  ==========
 
+Release 1.1 keeps that layout and changes it by ECO. The ECO adds 809 cells
+and removes 92, so its layout holds 100,175 standard cells, and the patched
+RTL synthesizes to 91,924 cells with 19,226 flops (runs/eco_01). The ECO's
+cells come from the patch's cones and registers (667), buffers for tapped
+nets, ports and clock leaves, and repair.
+
 The synthesized count is the function itself. Scan replaces flops in place
 and adds no cell, and repair removes or replaces 1,249 synthesized cells.
 The clock tree, the hold and repair buffers, the tie cells and the well taps

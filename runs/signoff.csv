@@ -18,3 +18,22 @@ hru,setup_slack_ns,0.015201
 hru,synth_cells,92925
 hru,timed_endpoints,81711
 hru,wire_length_um,837939
+hru_eco,bench_full_end_ns,4300.09
+hru_eco,bench_full_start_ns,1391.77
+hru_eco,bench_idle_end_ns,7623.82
+hru_eco,bench_idle_start_ns,5523.82
+hru_eco,bench_latency_cycles,36
+hru_eco,bench_pixels_per_cycle,1.9964
+hru_eco,cell_area_um2,15917.3
+hru_eco,core_area_um2,66755
+hru_eco,die_area_um2,67882.8
+hru_eco,excepted_endpoints,624
+hru_eco,exceptions,14
+hru_eco,hold_slack_ns,0.003399
+hru_eco,max_delays_ns,3.209
+hru_eco,period_ns,0.709
+hru_eco,power_mw,110.276
+hru_eco,setup_slack_ns,0.009115
+hru_eco,synth_cells,91914
+hru_eco,timed_endpoints,82171
+hru_eco,wire_length_um,856200

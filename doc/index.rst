@@ -19,6 +19,9 @@ The documents of the block are listed below in reading order.
    * - Leopon-HRU Integration Notes
      - What the SoC must provide and constrain at the top, power feed points
        and hand-off views.
+   * - Leopon-HRU ECO 1: Recovered-Pixel Count
+     - The plan of release 1.1's functional ECO on release 1.0's layout:
+       the count, its RTL, the layout stage and its sign-off.
    * - Leopon-HRU Per-Stage Slack Table
      - Worst setup and hold slack of every pipeline stage on the signed-off
        layout, generated from it.

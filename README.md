@@ -33,31 +33,30 @@ transitions (runs/clock_slew_01). It keeps that figure.
 
 **Release 1.1** adds the read-only register `RECOVERED` (Leopon-HRU ECO 1:
 Recovered-Pixel Count) as a functional ECO on the routed layout of release
-1.0, and bounds clock-path transitions to 100 ps. It is not signed off yet.
-`make eco` applies `eco/*.patch` to a copy of the sources, synthesizes it,
-and runs the ECO stage (`flow/eco.tcl`) on release 1.0's routed database.
-Its configuration is `signoff/hru_eco.toml`. Done so far (runs/eco_01):
+1.0, and bounds clock-path transitions to 100 ps. `make eco` applies
+`eco/*.patch` to a copy of the sources, synthesizes it, and runs the ECO
+stage (`flow/eco.tcl`) on release 1.0's routed database, which `make flow`
+rebuilds byte for byte. Its configuration is `signoff/hru_eco.toml`, with
+the same locked limits, a frozen comparison with release 1.0 and goals on
+its figures. A whole run on the ECO layout of commit bb2bc54 ended
 
-* The bench on the patched copy passes (16 items), with new tests of
-  `RECOVERED`, and the mutants catch 27 of 30 (19 of 20 in control). Two
-  proofs cover what no run reaches: the count's saturation and the
-  register's upper bits (`make eco-formal`, which fails on faulty copies
-  with `make eco-formal-test`).
-* The ECO layout adds 778 cells, removes 92 of the old read-data cones and
-  moves or resizes only SRAM feed buffers and two cells named in the frozen
-  table. The sign-off command's checks of equivalence with the patched
-  netlist, structure, crossings, placement, macros, grid and slack passed on
-  the ECO layout before its last two fixes.
-* The project's checks pass on the ECO layout: stage slack (61.8 ps spread),
-  fanout, Vt share, clock report with the 100 ps limit in every corner and
-  mode (worst pin 85.1 ps at SS), reset simulation.
+    SIGNOFF PASS hru_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-Open for release 1.1: a whole sign-off run of the ECO configuration on the
-layout of the current commit and its release run from a clean checkout,
-the floorplan and scan check and the scan simulation on the ECO layout,
-idle power and the per-stage table regenerated for it, and the port-input
-hold at FF (2.4 ps on `in_g[20]` in OpenSTA on the hand-off views,
-runs/views_02).
+(runs/eco_01, with the figures recorded in `runs/signoff.csv`), and every
+own check passed on that layout: floorplan and scan check, stage slack
+(63.4 ps spread), fanout, Vt share, clock report with the 100 ps limit in
+every corner and mode (worst pin 85.0 ps at SS), idle power (3.02%), and
+the reset and scan simulations. The ECO adds 809 cells and removes 92,
+moves and resizes only SRAM feed buffers, and reroutes 2,081 nets. The
+bench on the patched copy has new tests of `RECOVERED`, the mutants catch
+27 of 30 (19 of 20 in control), and two proofs cover what no run reaches,
+the count's saturation and the register's upper bits (`make eco-formal`,
+seen to fail on faulty copies with `make eco-formal-test`).
+
+Open for release 1.1: the release runs of both configurations from a clean
+checkout (`make signoff SIGNOFF_FLAGS=--release`), which the release record
+will give. The block's worst setup path is now in s02 at +9.1 ps, from the
+s01 pixel registers that the new compares tap.
 
 Still open from release 1.0: the mutant survivors of the stripe controller's
 reset values and of the clock-gate enables (runs/mutants_01), and SRAM
@@ -103,6 +102,7 @@ layout by `make stage-table`.
 | `doc/specification.rst` | The plan: formats, pipeline, stripe geometry, clocking, floorplan, power, sign-off targets |
 | `doc/interface.rst` | Ports, registers, commit and status handshakes, resets |
 | `doc/integration.rst` | Clocks, resets, sideband, pins, feed points, hand-off views |
+| `doc/eco.rst` | ECO 1 (release 1.1): the count, its RTL, the layout stage and its sign-off |
 | `doc/design_review.rst` | Review findings, their fixes and the tests or runs that cover them |
 | `doc/stage_table.rst` | Worst setup and hold slack of every pipeline stage (generated) |
 | `runs/` | Run table (`runs.csv`) and a record of each run that decided something |

@@ -179,43 +179,67 @@ compares the patched layout with the new netlist.
 -------------
 
 Fill is removed, and each new cell is placed at the mean position of the
-pins that it connects to, then legalized into free sites with every start
-cell locked. The running count and hit bits land beside the s01 pixel
-registers near the west edge, the snapshot field beside the status snapshot
-of ``hru_config_cdc``, and the APB register beside ``u_regs`` near the south
-edge.
+cells on its nets, then legalized into free sites with every start cell
+locked and hard copies of the SRAM channels' soft blockages in place, so
+that no new gate lands in a channel. Start cells stay locked through every
+repair, because the repair commands legalize what they insert. The count
+lands between the s01 pixel registers and the shadow settings, the snapshot
+field beside the status snapshot of ``hru_config_cdc``, and the APB register
+beside ``u_regs`` near the south edge.
+
+Every start register output that the patch reads with less than 100 ps of
+setup slack on the start layout drives its new loads through a buffer of its
+own beside the register (85 of 239), so that the release's paths see only
+the buffer's input. Every port that the patch reads gets a buffer of its
+own beside its pin (26), so that each port still meets a buffer before any
+logic.
 
 4.3 Clock and Scan
 ------------------
 
-Each new register is hung on the existing leaf net of its branch (the
-free-running branch of ``clk`` or ``pclk``) whose buffer is nearest to it,
-and the clock report's targets hold. New leaf buffers are added only where
-a leaf would otherwise exceed the tree's fanout. New registers take the
-scan flops of the release and join the chain of a nearby register on the
-same leaf net, so that chain 15 keeps only ``pclk`` registers.
+A new register joins an existing leaf of its branch (the free-running
+branch of ``clk`` or ``pclk``) only if the leaf's buffer lies within 30 um
+and the leaf holds fewer than 20 sinks, which keeps the release's loaded
+leaves and the registers they clock as they are. The other new registers are
+grouped within 30 um, at most 24 to a group, and each group gets a new
+``BUFx8`` leaf buffer at its center, fed from the net that feeds the nearest
+leaf buffer of the branch. The latest register then stays under the
+insertion cap of the specification, section 6.5. New registers take the
+scan flops of the release and join the chain of a register on their leaf,
+or on the leaf beside a new one, just ahead of it, so that chain 15 keeps
+only ``pclk`` registers.
 
 4.4 Repair and Routing
 ----------------------
 
-Setup, hold and electrical repair run on the new and changed nets only. The
-nets whose pins changed lose their wires and are routed again
-incrementally. The layout is then extracted, filled and streamed as the
-base flow does.
+Slew, capacitance and setup repair run on the new logic before routing,
+with every start cell and net held. The nets whose pins changed lose their
+wires and are routed again incrementally. The layout is then extracted as
+sign-off extracts it, and up to two rounds of repair run on the extracted
+parasitics with start cells held, each routing again the nets that it
+changed. The repair aims at 10 ps of setup slack, above the flow's 1 ps,
+so that the new paths stay off the block's worst. The layout is then
+filled and streamed as the base flow does.
 
 4.5 Clock-Path Slew
 -------------------
 
-The SRAM gate clock input of release 1.0 sees 122.6 ps of slew at SS at the
-end of its feed net. Release 1.1 adds a clock-path transition limit
-(specification, section 6.5), repairs the feed branches in the ECO stage and
-measures the slew at every clock-tree pin in each corner and mode.
+The SRAM gate clock inputs of release 1.0 see up to 122.6 ps of slew at SS
+at the end of their feed nets. Release 1.1 bounds clock-path transitions to
+100 ps at every pin (specification, section 6.5). The ECO stage repairs each
+SRAM gate feed within 15 ps of that limit by moving and upsizing its
+repeater, or adding one, while each SRAM clock pin stays within 30 ps of the
+register mean, and the clock report measures the slew at every clock-tree
+pin in each corner and mode (run record clock_slew_01).
 
 5. Sign-off
 ===========
 
 The ECO has its own sign-off configuration with the same limits and a
 frozen table whose start is release 1.0's routed layout. Ports, pins, pin
-order and outline are kept. The figures of the frozen comparison (cells
-added, removed, resized and moved, nets rerouted) are bounded by goals
-derived from the patch's own synthesis in the ECO's run record.
+order, outline, placement and clock tree are kept, apart from the
+exceptions that the ECO stage's record lists: the new registers, the new
+clock cells and the start cells that they drive, and the start cells that
+the ECO removes, moves or resizes. The figures of the frozen comparison
+(cells added, removed, resized and moved, nets rerouted) are bounded by
+goals derived from the patch's own synthesis in the ECO's run record.

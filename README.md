@@ -120,8 +120,9 @@ layout, the layout checks of the sign-off command on the routed layout, the
 floorplan and scan check, and the reset and scan simulations. It ends with
 a line `N passed, N failed`.
 
-CI runs independent steps side by side, four at a time, and took 28.5
-minutes on a clean clone of commit 6850d4d, 12 steps passed (runs/ci_01).
+CI runs independent steps side by side, four at a time, and took 27.7
+minutes on a clean clone of commit aa800c7, 16 steps passed (row ci_02 of
+the run table; runs/ci_01 gives the method).
 
 CI also runs the ECO's bench on the patched copy and its two proofs.
 

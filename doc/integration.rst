@@ -480,20 +480,22 @@ datapath stage, so what remains is leakage and the free-running branch of
 the stripe controller and the registers.
 
 Release 1.1 adds the count of ``RECOVERED`` on the free-running branch. The
-same workload on its ECO layout gives the figures below at TT, from
+same workload on its ECO layout gives the figures below, from
 ``make eco-idle-power`` (runs/eco_01).
 
-======================================  =============  =============
-Figure, release 1.1 (mW)                Full load, TT  Idle, TT
-======================================  =============  =============
-Registers                               29.07          1.05
-Combinational logic                     18.77          0.12
-Clock tree and gates                    10.24          0.58
-Standard cells                          58.09          1.75
-SRAMs, from the macro view (estimate)   22.16          1.29
-======================================  =============  =============
+======================================  =============  =============  =============  =============
+Figure, release 1.1 (mW)                Full load, TT  Idle, TT       Full load, SS  Idle, SS
+======================================  =============  =============  =============  =============
+Registers                               29.07          1.05           23.75          1.30
+Combinational logic                     18.77          0.12           15.83          0.99
+Clock tree and gates                    10.24          0.58           8.21           0.54
+Standard cells                          58.09          1.75           47.79          2.82
+SRAMs, from the macro view (estimate)   22.16          1.29           22.16          1.29
+======================================  =============  =============  =============  =============
 
-Idle standard-cell power is 3.0% of full load in release 1.1. The new
+Idle standard-cell power is 3.0% of full load at TT and 5.9% at SS in
+release 1.1, and the workload's total at TT with the macros' 3 mW each is
+110.3 mW (sign-off ``power`` on the ECO layout). The new
 registers and leaves of the free-running branch take most of the 0.23 mW
 that blanking gains.
 

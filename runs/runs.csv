@@ -31,3 +31,4 @@ views_02,2026-12-26,c4489fe,views,9.1,0,3.4,,,,,"release 1.1 views from the ECO 
 eco_01,2026-12-26,bb2bc54,ECO route,9.1,0,3.4,0,0,15917,,"ECO 1 on release 1.0's routed layout, run 8 of the stage: 809 cells added, 92 removed, 8 moved and 8 resized (SRAM feed buffers), 2,081 nets rerouted; whole sign-off 29 passed, goals (nets_rerouted over the first bound of 2,000) and record failed; every own check passed; clock-tree slew 85.0 ps at SS; stage spread 63.4 ps; idle 3.02%"
 signoff_eco_01,2026-12-26,cf2836b,sign-off,9.1,0,3.4,0,0,15917,,"whole sign-off of the ECO configuration with --record on the ECO layout of bb2bc54: SIGNOFF PASS hru_eco, 30 passed; goals 8 of 8 (nets_rerouted 2,081 of 2,200); mutants 27 of 30 and 19 of 20; power 110.3 mW at TT"
 ci_02,2026-12-26,aa800c7,ci,,,,,,,,"bash .ci/run with an empty HOME on a clean clone: 16 passed, 0 failed in 1,663 s (27.7 min); new steps eco-src, eco-bench (38 s), eco-formal, eco-formal-test; layout check last; its last 12 minutes ran beside the start of the release run of release 1.1"
+release_1_1,2026-12-26,913ab28,sign-off,9.1,0,3.4,0,0,15917,100175,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 75 min: SIGNOFF PASS hru (29 passed) and SIGNOFF PASS hru_eco (30 passed), every own check on both layouts; both final.def byte for byte the working tree's; clock-path transition 85.0 ps at SS; drop 1.35%; 110.3 mW at TT"

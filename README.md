@@ -31,32 +31,35 @@ known weakness is the clock-tree slew at the SRAM clock gates, up to 122.6
 ps at SS (101.1 ps at TT), where no constraint bounded clock-path
 transitions (runs/clock_slew_01). It keeps that figure.
 
-**Release 1.1** adds the read-only register `RECOVERED` (Leopon-HRU ECO 1:
-Recovered-Pixel Count) as a functional ECO on the routed layout of release
-1.0, and bounds clock-path transitions to 100 ps. `make eco` applies
-`eco/*.patch` to a copy of the sources, synthesizes it, and runs the ECO
-stage (`flow/eco.tcl`) on release 1.0's routed database, which `make flow`
-rebuilds byte for byte. Its configuration is `signoff/hru_eco.toml`, with
-the same locked limits, a frozen comparison with release 1.0 and goals on
-its figures. A whole run on the ECO layout of commit bb2bc54 ended
+**Release 1.1** is signed off. It adds the read-only register `RECOVERED`
+(Leopon-HRU ECO 1: Recovered-Pixel Count) as a functional ECO on the routed
+layout of release 1.0, and bounds clock-path transitions to 100 ps. `make
+eco` applies `eco/*.patch` to a copy of the sources, synthesizes it, and
+runs the ECO stage (`flow/eco.tcl`) on release 1.0's routed database, which
+`make flow` rebuilds byte for byte. Its configuration is
+`signoff/hru_eco.toml`, with the same locked limits, a frozen comparison
+with release 1.0 and goals on its figures. Release 1.1 is the ECO layout
+that `make signoff` builds at commit 913ab28. Its release run, from a clean
+checkout with release 1.0's in the same target (75 minutes with both builds,
+8 jobs), ended
 
-    SIGNOFF PASS hru_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS hru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS hru_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
-(runs/eco_01, with the figures recorded in `runs/signoff.csv`), and every
-own check passed on that layout: floorplan and scan check, stage slack
-(63.4 ps spread), fanout, Vt share, clock report with the 100 ps limit in
-every corner and mode (worst pin 85.0 ps at SS), idle power (3.02%), and
-the reset and scan simulations. The ECO adds 809 cells and removes 92,
-moves and resizes only SRAM feed buffers, and reroutes 2,081 nets. The
-bench on the patched copy has new tests of `RECOVERED`, the mutants catch
-27 of 30 (19 of 20 in control), and two proofs cover what no run reaches,
-the count's saturation and the register's upper bits (`make eco-formal`,
-seen to fail on faulty copies with `make eco-formal-test`).
+and every own check passed on both layouts (runs/release_1_1). The ECO adds
+809 cells and removes 92, moves and resizes only SRAM feed buffers, and
+reroutes 2,081 nets (runs/eco_01). The bench on the patched copy has new
+tests of `RECOVERED`, and two proofs cover what no run reaches, the count's
+saturation and the register's upper bits (`make eco-formal`, seen to fail
+on faulty copies with `make eco-formal-test`). The hand-off views of 1.1
+(`make eco-views`) were read back on the ECO layout, and their netlist,
+SPEF and SDC match the sign-off run within 0.85 ps at every endpoint
+(runs/views_02).
 
-Open for release 1.1: the release runs of both configurations from a clean
-checkout (`make signoff SIGNOFF_FLAGS=--release`), which the release record
-will give. The block's worst setup path is now in s02 at +9.1 ps, from the
-s01 pixel registers that the new compares tap.
+Open in release 1.1: the block's worst setup path is now in s02 at +9.1 ps,
+from the s01 pixel registers that the new compares tap, and the clock-path
+limit is checked by the project's clock report alone, since OpenSTA reads
+it but judges no pin against it (runs/views_02).
 
 Still open from release 1.0: the mutant survivors of the stripe controller's
 reset values and of the clock-gate enables (runs/mutants_01), and SRAM
@@ -64,36 +67,37 @@ timing and power rest on the macro's typical-only view and are estimates.
 
 ## Targets and measured figures
 
-The figures below come from the release run on the layout of commit
-6850d4d (runs/release_1_0) and from the project's own checks on the same
-layout. The figures of the ECO layout of release 1.1 are in runs/eco_01.
+The figures below come from the release runs of both releases in one clean
+checkout of commit 913ab28 (runs/release_1_1; release 1.0's own record is
+runs/release_1_0) and from the project's own checks on the same layouts.
 
-| Target | Limit | Measured | Measured by |
-|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 21 ps | 709 ps | +15.6 ps slack | sign-off slack |
-| Hold at SS, TT and FF, 8 ps | no miss | +11.7 ps SS, +8.8 ps TT, +3.6 ps FF | sign-off slack |
-| APB 100 MHz; scan shift 200 MHz | no miss | +1,589.1 ps setup in shift at SS | sign-off slack |
-| Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean arrival | met; worst pixel input +24.9 ps, output +107.7 ps at SS | sign-off sdc, slack |
-| Port register skew | 30 ps | 16.4 ps | sign-off clocks |
-| SRAM clock pins against the register mean | 30 ps | +24.4 ps (SS), +14.9 (TT), -11.2 (FF) | make clock-report |
-| Clock path transition, from release 1.1 | 100 ps at every pin | 1.0: 122.6 ps at SS, no limit set; 1.1 ECO layout: 85.1 / 72.1 / 67.2 ps (SS / TT / FF) | make clock-report |
-| Latency, every pixel | at most 36 cycles | 36 cycles | bench (workload) |
-| Throughput at W = 1024 | at least 1.986 pixels a cycle | 1.9964 | bench (workload) |
-| Outline | height 1.25 x width, 62% start, die at most 67,900 um2 | core 231.066 x 288.900 um, die 67,883 um2 | floorplan check, sign-off goals |
-| Routing layers | signals M1-M7, power M8-M9 | met | sign-off routing, floorplan check |
-| Static IR drop, 3 mW a macro | 2.5% a rail | 0.88% VDD (6.1 mV), 1.40% VSS (9.8 mV) | sign-off ir |
-| SLVT share | at most 28% of cells | 5.49% | make vt-share |
-| Idle standard-cell power | at most 15% of full load | 2.64% at TT (1.52 of 57.69 mW) | make idle-power |
-| Stage balance | within 70 ps of the worst stage | 56.8 ps (s07) | make stage-slack |
-| Fanout of advance and mode registers | at most 32 loads | 25 (advance), 20 (mode) | make fanout |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 100% / 100% | sign-off coverage |
-| Size | about 85,000 cells | 93,172 synthesized, 99,458 placed | sign-off size, placement |
-| Power, workload at TT | (figure) | 109.9 mW, SRAMs 52.1 mW (estimate) | sign-off power |
+| Target | Limit | Release 1.1 (ECO layout) | Release 1.0 | Measured by |
+|---|---|---|---|---|
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 21 ps | 709 ps | +9.1 ps slack | +15.6 ps | sign-off slack |
+| Hold at SS, TT and FF, 8 ps | no miss | +14.3 SS, +9.3 TT, +3.4 FF ps | +11.7, +8.8, +3.6 ps | sign-off slack |
+| APB 100 MHz; scan shift 200 MHz | no miss | +1,313.6 ps setup in shift at SS | +1,589.1 ps | sign-off slack |
+| Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean arrival | met | met | sign-off sdc, slack |
+| Port register skew | 30 ps | 16.8 ps | 16.4 ps | sign-off clocks |
+| SRAM clock pins against the register mean | 30 ps | 14.8 (SS), 11.8 (TT), 9.4 (FF) ps | +24.4, +14.9, -11.2 ps | make clock-report |
+| Clock-path transition, from release 1.1 | 100 ps at every pin | 85.0 / 72.0 / 67.8 ps (SS / TT / FF) | 122.6 ps at SS, no limit set | make clock-report |
+| Latency, every pixel | at most 36 cycles | 36 cycles | 36 cycles | bench (workload) |
+| Throughput at W = 1024 | at least 1.986 pixels a cycle | 1.9964 | 1.9964 | bench (workload) |
+| Outline | height 1.25 x width, 62% start, die at most 67,900 um2 | core 231.066 x 288.900 um, die 67,883 um2 | the same | floorplan check, sign-off goals |
+| Routing layers | signals M1-M7, power M8-M9 | met | met | sign-off routing, floorplan check |
+| Static IR drop, 3 mW a macro | 2.5% a rail | 1.35% (9.5 mV), worst rail | 1.40% VSS (9.8 mV) | sign-off ir |
+| SLVT share | at most 28% of cells | 5.50% | 5.49% | make vt-share |
+| Idle standard-cell power | at most 15% of full load | 3.02% at TT | 2.64% | make idle-power |
+| Stage balance | within 70 ps of the worst stage | 63.4 ps (s07) | 56.8 ps | make stage-slack |
+| Fanout of advance and mode registers | at most 32 loads | 25 (advance), 20 (mode) | 25, 20 | make fanout |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | the same | sign-off drc, lvs |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 99.8% / 99.3% | 100% / 100% | sign-off coverage |
+| Size | about 85,000 cells | 91,914 synthesized, 100,175 placed | 93,172, 99,458 | sign-off size, placement |
+| Power, workload at TT | (figure) | 110.3 mW, SRAMs 52.2 mW (estimate) | 109.9 mW | sign-off power |
+| ECO change against release 1.0 | goals of the ECO's configuration | 809 cells added, 92 removed, 8 moved, 8 resized, 2,081 nets rerouted | -- | sign-off frozen, goals |
 
-The per-stage slack table is `doc/stage_table.rst`, generated from the same
-layout by `make stage-table`.
+The per-stage slack table is `doc/stage_table.rst`, generated from release
+1.1's layout by `make eco-stage-table`.
 
 ## Documents
 

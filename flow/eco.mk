@@ -82,9 +82,14 @@ $(ECO_BUILD)/hru_eco_frozen.toml: $(ECO_DEF) scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --record $(ECO_BUILD)/eco_cells.txt --patch $(ECO_BUILD)/patch.tcl \
 	    --start $(FINAL_DEF) --output $@
 
+# The README's picture of release 1.1, drawn as release 1.0's
+$(ECO_BUILD)/layout.png: $(ECO_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(ECO_DEF) $(PICTURE_LEFS) --png $@
+
 eco-layout: $(ECO_DEF)
 eco: eco-synth
-	@$(MAKE) --no-print-directory $(ECO_BUILD)/final.gds $(ECO_BUILD)/hru_feeds.toml $(ECO_BUILD)/hru_eco_frozen.toml
+	@$(MAKE) --no-print-directory $(ECO_BUILD)/final.gds $(ECO_BUILD)/hru_feeds.toml $(ECO_BUILD)/hru_eco_frozen.toml \
+	    $(ECO_BUILD)/layout.png
 
 # Hand-off views of release 1.1
 -include flow/eco_views.mk

@@ -10,11 +10,11 @@ level, `hru`, on ASAP7 at 1.41 GHz (709 ps at SS), with ten
 
 <img src="doc/hru_layout.png" width="300" alt="Placed cells of hru by unit">
 
-The picture shows the placed cells coloured by unit (input stage orange,
-line store yellow, window accumulator cyan, solver lanes 0 and 1 blue and
-violet, reconstruction green, control and registers red, layout buffers
-grey), the ten SRAMs, the pins (white) and the routing on M4 to M7, without
-the power straps. A routed picture with the straps is in `runs/`.
+The picture shows release 1.1's layout (`make eco`), with the placed cells
+coloured by unit (input stage orange, line store yellow, window accumulator
+cyan, solver lanes 0 and 1 blue and violet, reconstruction green, control
+and registers red, layout buffers grey), the ten SRAMs, the pins (white) and
+the routing on M4 to M7, without the power straps. A routed picture with the straps is in `runs/`.
 
 ## Status
 

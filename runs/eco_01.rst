@@ -127,7 +127,26 @@ Workload power at TT (sign-off)                   109.9 mW          110.3 mW
 
 The new registers hang on seven new leaf buffers, six below the
 free-running gate and one below ``pclk``, each fed from a trunk net of its
-branch. The latest new register's clock pin lies under the 350 ps cap at
+branch, and one more register joins an existing ``pclk`` leaf. Their clock
+arrivals, as the clock report takes them (the middle of the early and late
+arrival at each clock pin), are listed below against the mean register
+arrival of their clock.
+
+==========================  =========  ====================  ====================
+New leaf                    Registers  SS (mean 326.8 ps)    FF (mean 200.2 ps)
+==========================  =========  ====================  ====================
+``eco1_clk_leaf_0``         24         326.8 to 328.0 ps     199.9 to 201.2 ps
+``eco1_clk_leaf_1``         24         329.4 to 331.3 ps     201.3 to 203.3 ps
+``eco1_clk_leaf_2``         24         328.0 to 329.9 ps     198.0 to 199.9 ps
+``eco1_clk_leaf_3``         3          323.1 to 323.2 ps     198.2 to 198.3 ps
+``eco1_clk_leaf_4``         1          312.7 ps              188.6 ps
+``eco1_clk_leaf_5``         1          316.7 ps              192.9 ps
+``eco1_clk_leaf_6``, pclk   23         137.6 to 141.3 ps     83.6 to 87.3 ps
+                                       (mean 132.8 ps)       (mean 81.9 ps)
+==========================  =========  ====================  ====================
+
+The arrivals were read on the ECO layout with the project's layout loader
+and the ECO's extraction. The latest new register's clock pin lies under the 350 ps cap at
 SS, and no port register or SRAM clock pin lies outside 30 ps of the mean.
 The worst setup path of the block is now in s02, from the s01 pixel
 registers that the compares tap, at 8.8 ps. The stage spread of 63.4 ps

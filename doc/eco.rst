@@ -136,19 +136,19 @@ both counts are 0 until the first frame ends.
 
 The new registers are listed below with the paths into them at 709 ps.
 
-================================  =====  =======  ===========================================
-Register                          Bits   Clock    Path into it
-================================  =====  =======  ===========================================
-``u_recover.over``                2      ``clk``  s01 pixel registers and ``KNEE_START``,
-                                                  four 12-bit compares and an OR
-``u_recover.taken``               1      ``clk``  advance enable, pixel flag, ``RECOVER``
-``u_recover.low``, ``carry``      13     ``clk``  two ANDs, the lane sum and a 12-bit add
-``u_recover.high``, ``saturated`` 13     ``clk``  12-bit increment by the carry
-``u_recover.frame_recovered``     24     ``clk``  load enable from ``frame_done``, select of
-                                                  the saturated value
-``u_config.snap_recovered``       24     ``clk``  load enable from ``snap_start``
-``u_regs.recovered``              24     ``pclk`` load enable from ``snapshot_load``
-================================  =====  =======  ===========================================
+====================================  =====  ========  ===========================================
+Register                              Bits   Clock     Path into it
+====================================  =====  ========  ===========================================
+``u_recover.over``                    2      ``clk``   s01 pixel registers and ``KNEE_START``,
+                                                       four 12-bit compares and an OR
+``u_recover.taken``                   1      ``clk``   advance enable, pixel flag, ``RECOVER``
+``u_recover.low``, ``carry``          13     ``clk``   two ANDs, the lane sum and a 12-bit add
+``u_recover.high``, ``saturated``     13     ``clk``   12-bit increment by the carry
+``u_recover.frame_recovered``         24     ``clk``   load enable from ``frame_done``, select of
+                                                       the saturated value
+``u_config.snap_recovered``           24     ``clk``   load enable from ``snap_start``
+``u_regs.recovered``                  24     ``pclk``  load enable from ``snapshot_load``
+====================================  =====  ========  ===========================================
 
 The release's own 16-bit frame counter takes 519 ps of its 688 ps at SS in
 the routed layout, so a 24-bit saturating count in one cycle, or compares

@@ -123,12 +123,21 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) ne ""} {
 }
 
 # ===============================================================
-# Constraints and parasitics
+# Timer
 # ===============================================================
 
-foreach file $check_sdc {
-  read_sdc $file
-}
+# Settings of the layout tool's own timer, kept with the tools
+source tools/check_timer.tcl
+
+# ===============================================================
+# Parasitics
+# ===============================================================
+
+# A routed layout's parasitics are read before the constraints, as
+# sign-off reads them. The constraints count the port delays from the
+# register nearest the mean clock arrival, which is chosen while they are
+# read. Without parasitics another register was taken, 5 ps early at FF on
+# release 1.1, and port hold read that much low.
 source $platform_dir/setRC.tcl
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
@@ -154,6 +163,19 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   }
 } else {
   set parasitics "estimated from placement"
+}
+
+# ===============================================================
+# Constraints
+# ===============================================================
+
+foreach file $check_sdc {
+  read_sdc $file
+}
+
+# Placement estimates come after the constraints, which name the clock
+# nets that take the clock wire values.
+if {$parasitics eq "estimated from placement"} {
   estimate_parasitics -placement
 }
 

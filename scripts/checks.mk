@@ -13,7 +13,10 @@ CHECK_SPEF    ?= $(if $(filter $(BUILD)/final.odb,$(CHECK_DB)),$(BUILD)/5_route.
 CLOCK_MODES   ?= func shift
 CLOCK_CORNERS ?= SS TT FF
 
-export CHECK_THREADS CHECK_SPEF
+# CHECK_SPEF is handed to each run and never exported. Exported by a make
+# that starts before the layout exists, as make signoff does, it went down
+# empty to the make that runs the checks, which kept it.
+export CHECK_THREADS
 
 OWN_CHECKS += stage-slack fanout vt-share idle-power clock-report
 
@@ -22,7 +25,7 @@ OWN_CHECKS += stage-slack fanout vt-share idle-power clock-report
 # its PASS line fails, whatever its exit code.
 define run_check
 	@mkdir -p $(CHECK_DIR)
-	@status=0; $(2) $(PNR) -exit $(1) > $(CHECK_DIR)/$(3).log 2>&1 || status=$$?; \
+	@status=0; CHECK_SPEF=$(CHECK_SPEF) $(2) $(PNR) -exit $(1) > $(CHECK_DIR)/$(3).log 2>&1 || status=$$?; \
 	grep -vE '^(read |\[INFO|\[WARNING|generated-by|wrote )' $(CHECK_DIR)/$(3).log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS ' $(CHECK_DIR)/$(3).log; then \
 	    grep -q '^FAIL ' $(CHECK_DIR)/$(3).log || echo "FAIL $(3): the run ended without a verdict (exit $$status), see $(CHECK_DIR)/$(3).log"; \
@@ -118,7 +121,7 @@ checks-test:
 	@mkdir -p $(CHECK_DIR)
 	@passed=0; failed=0; \
 	for case in $(filter-out tests/checks/common.sh,$(wildcard tests/checks/*.sh)); do \
-	    if PNR=$(PNR) CHECK_DB=$(CHECK_DB) POWER_DIR=$(POWER_DIR) bash $$case > $(CHECK_DIR)/$$(basename $$case .sh).test.log 2>&1; then \
+	    if PNR=$(PNR) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) POWER_DIR=$(POWER_DIR) bash $$case > $(CHECK_DIR)/$$(basename $$case .sh).test.log 2>&1; then \
 	        echo "PASS $$case"; passed=$$((passed + 1)); \
 	    else \
 	        echo "FAIL $$case, see $(CHECK_DIR)/$$(basename $$case .sh).test.log"; failed=$$((failed + 1)); \

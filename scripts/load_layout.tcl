@@ -138,6 +138,10 @@ source tools/check_timer.tcl
 # register nearest the mean clock arrival, which is chosen while they are
 # read. Without parasitics another register was taken, 5 ps early at FF on
 # release 1.1, and port hold read that much low.
+#
+# A routed layout must come with the flow's extraction. The layout tool's
+# own reads about a tenth more wire capacitance than sign-off's, and a
+# check that fell back on it would move its figures without a word.
 source $platform_dir/setRC.tcl
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
@@ -150,17 +154,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
   }
 } elseif {$routed} {
-  set parasitics "extracted from the routed wires"
-  set spef_file [file rootname $check_db].check.spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file
-  if {[llength $corners] > 1} {
-    foreach corner $corners {
-      read_spef -corner $corner $spef_file
-    }
-  } else {
-    read_spef $spef_file
-  }
+  check_fail $check_name "$check_db is routed but CHECK_SPEF names no extraction"
 } else {
   set parasitics "estimated from placement"
 }

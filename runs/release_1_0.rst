@@ -66,6 +66,14 @@ SLVT share                        5.49%
 The record check compared 21 figures with ``runs/signoff.csv`` (signoff_04)
 and found all within its bounds, so the file was not rewritten.
 
+The own checks were run again on the same layout in run loader_01 (row
+loader_01b of the run table), at commit 6dca02c, whose loader reads the
+flow's SPEF before the constraints. Stage balance reads 56.5 ps (s07)
+above the worst datapath stage (15.5 ps, s11), and idle standard-cell power
+2.64% (1.521 of 57.692 mW at TT). The 58.4 ps and 2.61% of the release run
+of release 1.1 were read on the layout tool's own extraction, since that
+run's make passed the checks no SPEF (runs/loader_01).
+
 3. Not run or not judged
 ========================
 

@@ -32,3 +32,5 @@ eco_01,2026-12-26,bb2bc54,ECO route,9.1,0,3.4,0,0,15917,,"ECO 1 on release 1.0's
 signoff_eco_01,2026-12-26,cf2836b,sign-off,9.1,0,3.4,0,0,15917,,"whole sign-off of the ECO configuration with --record on the ECO layout of bb2bc54: SIGNOFF PASS hru_eco, 30 passed; goals 8 of 8 (nets_rerouted 2,081 of 2,200); mutants 27 of 30 and 19 of 20; power 110.3 mW at TT"
 ci_02,2026-12-26,aa800c7,ci,,,,,,,,"bash .ci/run with an empty HOME on a clean clone: 16 passed, 0 failed in 1,663 s (27.7 min); new steps eco-src, eco-bench (38 s), eco-formal, eco-formal-test; layout check last; its last 12 minutes ran beside the start of the release run of release 1.1"
 release_1_1,2026-12-26,913ab28,sign-off,9.1,0,3.4,0,0,15917,100175,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 75 min: SIGNOFF PASS hru (29 passed) and SIGNOFF PASS hru_eco (30 passed), every own check on both layouts; both final.def byte for byte the working tree's; clock-path transition 85.0 ps at SS; drop 1.35%; 110.3 mW at TT"
+loader_01a,2026-12-26,6dca02c,own checks,9.1,,4.3,,,,,"release 1.1 ECO layout (final.def ee64c552) through the corrected loader: SPEF read before the constraints, gate inputs on a shared net timed one by one; worst setup at SS and hold at SS, TT and FF of every stage within 1.4 ps of sign-off at the same endpoints (before 6.2 and 18.7 ps); 1.4 ps left on SS port paths from another reference register; s01 port hold at FF +4.5 ps (sign-off +4.6, before -1.2); stage spread 63.1 ps (s07); idle 3.02%; stage table regenerated; slack from the loader's stage lists, not sign-off"
+loader_01b,2026-12-26,6dca02c,own checks,15.5,,4.3,,,,,"release 1.0 layout (final.def 93ee4aad), own checks through the corrected loader with the flow's SPEF: stage spread 56.5 ps (s07), idle 2.64% at TT (1.521 of 57.692 mW), SRAM pins 24.4/14.9/-11.2 ps from the mean, all pass; every stage within 0.8 ps of sign-off; the 58.4 ps and 2.61% of the release run of release 1.1 came from the layout tool's own extraction (CHECK_SPEF exported empty)"

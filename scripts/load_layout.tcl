@@ -136,7 +136,7 @@ source tools/check_timer.tcl
 # A routed layout's parasitics are read before the constraints, as
 # sign-off reads them. The constraints count the port delays from the
 # register nearest the mean clock arrival, which is chosen while they are
-# read. Without parasitics another register was taken, 5 ps early at FF on
+# read. Without parasitics another register was taken, 5.8 ps early at FF on
 # release 1.1, and port hold read that much low.
 #
 # A routed layout must come with the flow's extraction. The layout tool's

@@ -70,9 +70,12 @@ Idle standard-cell power, TT           3.02% of full load
 =====================================  =========================================
 
 Release 1.0's figures in the same run are those of its own release record,
-apart from two own checks that read its layout through the project's loader,
-which now reads several constraint files: stage balance 58.4 ps (56.8 in the
-release record) and idle power 2.61% (2.64%).
+apart from two own checks: stage balance 58.4 ps (56.8 in the release
+record) and idle power 2.61% (2.64%). The cause was later found in the make
+rules, not in the loader: the checks of release 1.0 ran without the flow's
+extraction and read the layout tool's own (run record loader_01, section 6).
+Run through the corrected loader on the same layout, they read 56.5 ps and
+2.64%.
 
 3. Not checked
 ==============

@@ -21,6 +21,7 @@ all: synth
 -include flow/flow.mk
 include tools/tools.mk
 include flow/eco.mk
+include flow/eco2.mk
 include tests/formal/formal.mk
 
 PLACED_DEF  ?=
@@ -112,11 +113,12 @@ ci-step-%: FORCE
 
 $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(addprefix ci-step-,$(CI_NEEDS_$(step))))))
 
-# The whole sign-off of both releases. Release 1.0: the layout from the
-# netlist to GDS, the command, then the project's own checks. ECO 1
+# The whole sign-off of the three releases. Release 1.0: the layout from
+# the netlist to GDS, the command, then the project's own checks. ECO 1
 # (release 1.1): the patched copy, its synthesis, the ECO stage on release
 # 1.0's routed layout, its views, the command on its own configuration and
-# the same checks on its layout. An own check that fails is open only while
+# the same checks on its layout. ECO 2 (release 1.2): the sizing stage on
+# release 1.1's routed layout, then the same steps. An own check that fails is open only while
 # signoff/pending lists its name; otherwise the target fails.
 # SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_RUN_JOBS ?= 8
@@ -141,10 +143,14 @@ signoff-release: synth flow views
 signoff-eco: eco eco-views
 	$(call signoff_run,$(ECO_CONFIG),$(ECO_OWN_CHECKS))
 
+signoff-eco2: eco2 eco2-views
+	$(call signoff_run,$(ECO2_CONFIG),$(ECO2_OWN_CHECKS))
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 clean:
@@ -152,4 +158,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth sim bench mutants coverage layout-check early ci check signoff signoff-release signoff-eco clean flow floorplan-check FORCE
+.PHONY: all synth sim bench mutants coverage layout-check early ci check signoff signoff-release signoff-eco signoff-eco2 clean flow floorplan-check FORCE

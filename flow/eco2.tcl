@@ -740,6 +740,192 @@ route_and_extract
 # Checks on the extracted layout
 # ===============================================================
 
+# The routed wires of the resized cells differ a little from the start's,
+# and the router moves some neighbouring wires too. A change whose endpoint
+# then misses its floor by more than the routing tolerance, or whose pin
+# breaks a limit, goes back to its start master, and its nets are routed
+# again. Misses within the tolerance are reported.
+set route_tolerance 1.0
+
+proc routed_misses {} {
+  set back {}
+  set missed 0
+  set small 0
+  set listed 0
+  foreach pin $::endpoints {
+    set name [get_full_name $pin]
+    lassign [dict get $::start_slacks $name] start_setup start_hold
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    foreach {delay value start floor} [list max $setup $start_setup $::setup_floor min $hold $start_hold $::hold_floor] {
+      if {$value eq "" || $start eq ""} continue
+      set bound [expr {min($floor, $start - $::tolerance)}]
+      if {$value >= $bound} continue
+      if {$value >= $bound - $::route_tolerance && $value >= 0.0} {
+        incr small
+        continue
+      }
+      incr missed
+      if {[incr listed] <= 5} {
+        puts [format "eco2: %s %s: start %.2f, routed %.2f, floor %.2f" $delay $name $start $value $bound]
+      }
+      foreach cell [path_changes $pin $delay] {
+        dict set back $cell 1
+      }
+    }
+  }
+  lassign [limit_changes] limit_count limit_cells
+  foreach name $limit_cells {
+    dict set back $name 1
+  }
+  puts "eco2: routed, $missed endpoint checks below their floor, $small within the routing tolerance, $limit_count pins over a limit, [dict size $back] cells go back"
+  return [dict keys $back]
+}
+
+set routed_rounds 3
+for {set round 1} {1} {incr round} {
+  report_worst_slack -max
+  report_worst_slack -min
+  set back [routed_misses]
+  if {![llength $back]} {
+    break
+  }
+  if {$round > $routed_rounds} {
+    error "eco2: the extracted layout still misses after $routed_rounds rounds"
+  }
+  global_route -start_incremental
+  set changes {}
+  foreach name $back {
+    set old [[[$block findInst $name] getMaster] getName]
+    set_choice $name [expr {[llength [dict get $options $name]] - 1}]
+    lappend changes [list $name $old [[[$block findInst $name] getMaster] getName]]
+  }
+  set nets [unroute_cells $changes]
+  puts "eco2: routed round $round, [llength $back] cells back to their start masters, [llength $nets] nets to route again"
+  lappend rerouted {*}$nets
+  route_and_extract
+}
+
+set final_slacks [endpoint_slacks]
+lassign [count_within $final_slacks 10.0] final_worst final_within_10
+lassign [count_within $final_slacks 25.0] final_worst final_within_25
+puts [format "eco2: sized worst setup %.2f ps, %d endpoints within 10 ps of it, %d within 25 ps" \
+        $final_worst $final_within_10 $final_within_25]
+report_worst_slack -max
+report_worst_slack -min
+
+# ===============================================================
+# Record
+# ===============================================================
+
+proc resized_cells {} {
+  set resized {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_master $name]} {
+      error "eco2: $name is not a start cell"
+    }
+    if {[dict get $::start_place $name] ne [$inst getLocation]} {
+      error "eco2: start cell $name moved"
+    }
+    set old [dict get $::start_master $name]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+      lappend resized [list $name $old $new]
+    }
+  }
+  return $resized
+}
+
+proc write_record {} {
+  set resized [resized_cells]
+  set by_class {}
+  set record [open $::eco_dir/eco2_cells.txt w]
+  foreach entry [lsort -index 0 $resized] {
+    lassign $entry name old new
+    puts $record "resized $name $old $new"
+    set class [expr {[dict exists $::leaf_set $name] ? "clock leaf" : [regexp -inline {^[A-Z]+[0-9]*} $old]}]
+    dict incr by_class "$class $old $new"
+  }
+  close $record
+  dict for {key count} $by_class {
+    puts "eco2: resized $count $key"
+  }
+  puts "eco2: [llength $resized] cells resized, none added, removed or moved"
+}
+
+write_record
+if {$unsettled} {
+  error "eco2: sizing did not settle in $sizing_rounds rounds, $missed endpoint checks below their floor"
+}
+
+# ===============================================================
+# Routing
+# ===============================================================
+
+# A cell that changed only its Vt keeps its pin shapes, so its nets keep
+# their wires. Nets of cells whose pins moved lose their wires and are
+# routed again.
+proc pin_shapes {master_name} {
+  set shapes {}
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc unroute_cells {changes} {
+  set nets {}
+  foreach entry $changes {
+    lassign $entry name old new
+    if {[pin_shapes $old] eq [pin_shapes $new]} continue
+    foreach term [[$::block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc route_and_extract {} {
+  global_route -end_incremental -congestion_report_file $::eco_dir/congestion.rpt
+  detailed_route \
+    -bottom_routing_layer $::route_bottom \
+    -top_routing_layer    $::route_top \
+    -output_drc           $::eco_dir/route_drc.rpt \
+    -verbose 0
+
+  set def  $::eco_dir/7_eco2.extract.def
+  set spef $::eco_dir/7_eco2.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    openroad -no_splash -threads $::thread_count -exit flow/extract.tcl > $::eco_dir/7_eco2.extract.log 2>@1
+  file delete $def
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+set rerouted [unroute_cells [resized_cells]]
+puts "eco2: [llength $rerouted] nets to route again"
+route_and_extract
+
+# ===============================================================
+# Checks on the extracted layout
+# ===============================================================
+
 # The routed wires of the resized cells differ a little from the start's.
 # A change whose endpoint or limit then misses goes back to its start
 # master, and its nets are routed again.

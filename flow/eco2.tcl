@@ -324,6 +324,28 @@ proc latest_arrival {leaf} {
   return $latest
 }
 
+# The specification caps the clock insertion at the registers at SS, as
+# the middle of the early and late arrival. The sinks latest at SS are
+# read at that corner alone.
+proc register_middle {leaf} {
+  set late {}
+  foreach term [[[[$::block findInst $leaf] findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins -of_objects [sta::db_inst_to_sta [$term getInst]] -filter "lib_pin_name == CLK"]
+    lappend late [list [get_property $pin arrival_max_rise] $pin]
+  }
+  set worst 0.0
+  foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 2] {
+    set pin [lindex $entry 1]
+    with_output_to_variable text { report_arrival -scene slow $pin }
+    if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late_slow]} {
+      error "eco2: no rising arrival at [get_full_name $pin] in: $text"
+    }
+    set worst [expr {max($worst, ($early + $late_slow) / 2.0)}]
+  }
+  return $worst
+}
+
 proc sink_slew {leaf corner} {
   set worst 0.0
   foreach term [[[[$::block findInst $leaf] findITerm Y] getNet] getITerms] {
@@ -592,7 +614,9 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
   set clock_back 0
   foreach name $leaves {
     if {![changed $name]} continue
-    if {[latest_arrival $name] > $start_latest + $epsilon
+    set latest [latest_arrival $name]
+    if {$latest > $start_latest + $epsilon
+        || ($latest > $insertion_cap && [register_middle $name] > $insertion_cap)
         || [sink_slew $name typical] > $register_slew_tt
         || [sink_slew $name slow] > $clock_path_slew} {
       dict set back $name 1
@@ -778,7 +802,19 @@ proc routed_misses {} {
   foreach name $limit_cells {
     dict set back $name 1
   }
-  puts "eco2: routed, $missed endpoint checks below their floor, $small within the routing tolerance, $limit_count pins over a limit, [dict size $back] cells go back"
+  set clock_back 0
+  foreach name $::leaves {
+    if {![changed $name]} continue
+    set latest [latest_arrival $name]
+    if {$latest > $::start_latest + $::epsilon
+        || ($latest > $::insertion_cap && [register_middle $name] > $::insertion_cap)
+        || [sink_slew $name typical] > $::register_slew_tt
+        || [sink_slew $name slow] > $::clock_path_slew} {
+      dict set back $name 1
+      incr clock_back
+    }
+  }
+  puts "eco2: routed, $missed endpoint checks below their floor, $small within the routing tolerance, $limit_count pins over a limit, $clock_back leaves over a clock bound, [dict size $back] cells go back"
   return [dict keys $back]
 }
 

@@ -818,7 +818,7 @@ proc routed_misses {} {
   return [dict keys $back]
 }
 
-set routed_rounds 3
+set routed_rounds 5
 for {set round 1} {1} {incr round} {
   report_worst_slack -max
   report_worst_slack -min

@@ -34,3 +34,9 @@ ci_02,2026-12-26,aa800c7,ci,,,,,,,,"bash .ci/run with an empty HOME on a clean c
 release_1_1,2026-12-26,913ab28,sign-off,9.1,0,3.4,0,0,15917,100175,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 75 min: SIGNOFF PASS hru (29 passed) and SIGNOFF PASS hru_eco (30 passed), every own check on both layouts; both final.def byte for byte the working tree's; clock-path transition 85.0 ps at SS; drop 1.35%; 110.3 mW at TT"
 loader_01a,2026-12-26,6dca02c,own checks,9.1,,4.3,,,,,"release 1.1 ECO layout (final.def ee64c552) through the corrected loader: SPEF read before the constraints, gate inputs on a shared net timed one by one; worst setup at SS and hold at SS, TT and FF of every stage within 1.4 ps of sign-off at the same endpoints (before 6.2 and 18.7 ps); 1.4 ps left on SS port paths from another reference register; s01 port hold at FF +4.5 ps (sign-off +4.6, before -1.2); stage spread 63.1 ps (s07); idle 3.02%; stage table regenerated; slack from the loader's stage lists, not sign-off"
 loader_01b,2026-12-26,6dca02c,own checks,15.5,,4.3,,,,,"release 1.0 layout (final.def 93ee4aad), own checks through the corrected loader with the flow's SPEF: stage spread 56.5 ps (s07), idle 2.64% at TT (1.521 of 57.692 mW), SRAM pins 24.4/14.9/-11.2 ps from the mean, all pass; every stage within 0.8 ps of sign-off; the 58.4 ps and 2.61% of the release run of release 1.1 came from the layout tool's own extraction (CHECK_SPEF exported empty)"
+eco2_01a,2026-12-26,e87f598+,ECO 2 sizing,,,,,,,,"attempt 1, uncommitted stage: setup floor 35 ps, datapath only (no leaf qualified), 11,914 cells resized; 57.59 mW estimated at TT with release 1.1's activity and extraction; rounds did not settle (timer read shared-net inputs together)"
+eco2_01b,2026-12-26,e87f598+,ECO 2 route,9.7,0,3.6,,,,,"attempt 2, uncommitted stage: leaves start at BUFx4, whole missed paths sent back; floor 20 ps: 10,562 resized (460 leaves), 56.84 mW estimated; floor 12 ps: 56.82 mW; routed +9.73/+3.57 ps, 7 limit misses; its first routed run read -34.7 ps at a clock gate enable"
+eco2_01c,2026-12-26,e87f598+,ECO 2 sizing,,,,,,,,"attempt 3, the committed method: slowest changed stage of a missed path sent back; floor 20 ps: 12,258 resized (556 leaves), 56.45 mW estimated; floor 12 ps: 13,217 resized (656 leaves), 56.36 mW"
+signoff_05,2026-12-26,8ba4abe,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN_JOBS=8 from a clean clone with the locked folder beside it: SIGNOFF PASS hru (30 passed, lock compared) and SIGNOFF PASS hru_eco (31 passed), every own check of both; final.def bcbb7389 and a379de38 as in their release runs; release 1.0's checks read the flow's SPEF (stage spread 56.5 ps, idle 2.64%); its ECO 2 step was stopped and rerun at 0e9bbf7"
+eco2_01,2026-12-26,0e9bbf7,ECO 2 route,8.7,0,,0,,,,"make eco2 in the clean clone brought to 0e9bbf7, 32 min: 12,104 cells resized (496 clock leaves), none added, removed or moved, 6,255 nets given to the router; flow timer at SS: worst 8.72 ps, 51 endpoints within 10 ps and 890 within 25 ps (start 9.08, 85, 785); clock report 354.2 ps insertion at SS, over 350"
+signoff_eco2_01,2026-12-26,e5e7273,sign-off,11.5,0,1.7,0,,,,"whole sign-off of hru_eco2.toml on the stage's layout of e5e7273: 29 passed; goals failed on power (56.19 mW, pending, 58.12 in release 1.1) and nets_rerouted (16,787 over the first bound of 7,500); record had no row; frozen and equiv pass"

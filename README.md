@@ -18,58 +18,59 @@ the routing on M4 to M7, without the power straps. A routed picture with the str
 
 ## Status
 
-Two releases stand in this repository.
+| Release | Commit | Built by | Sign-off |
+|---|---|---|---|
+| 1.0 | 6850d4d | `make flow`, from `rtl/` | SIGNOFF PASS hru, 29 passed (runs/release_1_0) |
+| 1.1 | 913ab28 | `make eco`, ECO 1 on 1.0's routed layout | SIGNOFF PASS hru_eco, 30 passed (runs/release_1_1) |
+| 1.2 | not made | `make eco2`, ECO 2 on 1.1's routed layout | power goal missed, pending (runs/eco2_01) |
 
-**Release 1.0** is signed off. It is the layout that `make flow` builds
-from the RTL of `rtl/`, and its release run at commit 6850d4d (38 minutes
-with the build, 8 jobs, from a clean checkout) ended
-
-    SIGNOFF PASS hru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-
-with every own check passing on the same layout (runs/release_1_0). Its
+**Release 1.0** is the layout that `make flow` builds from the RTL. Its
 known weakness is the clock-tree slew at the SRAM clock gates, up to 122.6
-ps at SS (101.1 ps at TT), where no constraint bounded clock-path
-transitions (runs/clock_slew_01). It keeps that figure.
+ps at SS, where no constraint bounded clock-path transitions
+(runs/clock_slew_01).
 
-**Release 1.1** is signed off. It adds the read-only register `RECOVERED`
-(Leopon-HRU ECO 1: Recovered-Pixel Count) as a functional ECO on the routed
-layout of release 1.0, and bounds clock-path transitions to 100 ps. `make
-eco` applies `eco/*.patch` to a copy of the sources, synthesizes it, and
-runs the ECO stage (`flow/eco.tcl`) on release 1.0's routed database, which
-`make flow` rebuilds byte for byte. Its configuration is
-`signoff/hru_eco.toml`, with the same locked limits, a frozen comparison
-with release 1.0 and goals on its figures. Release 1.1 is the ECO layout
-that `make signoff` builds at commit 913ab28. Its release run, from a clean
-checkout with release 1.0's in the same target (75 minutes with both builds,
-8 jobs), ended
+**Release 1.1** adds the read-only register `RECOVERED` (Leopon-HRU ECO 1:
+Recovered-Pixel Count) as a functional ECO on release 1.0's routed layout
+and bounds clock-path transitions to 100 ps (runs/eco_01). `make eco`
+patches a copy of the sources with `eco/*.patch`, synthesizes it and runs
+`flow/eco.tcl`. Its configuration is `signoff/hru_eco.toml`.
 
-    SIGNOFF PASS hru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-    SIGNOFF PASS hru_eco: 30 passed; not applicable: lock, antenna, levels, faults
+**ECO 2** (`flow/eco2.tcl`, `signoff/hru_eco2.toml`) resizes cells of
+release 1.1's routed layout for power, with no cell added, removed or
+moved. Its goal is 55.21 mW of standard-cell power at full load, 5% below
+release 1.1's 58.12 mW. Three attempts reached at best 56.19 mW in
+sign-off (-3.3%), on the stage's layout of commit e5e7273. Sizing
+could give about 3.9 mW with timing not held, and three quarters of the LVT
+logic lies on paths within 75 ps of a miss at SS, where RVT, about a
+quarter slower, fits on few cells (runs/eco2_01). The goal stands in
+`signoff/pending`, and release 1.2 is not made. The stage's layout at the
+current commit also misses the 350 ps insertion cap at SS (354.2 ps in the
+project's clock report), since the stage reads that arrival only for the
+latest registers of the leaves that it resizes.
 
-and every own check passed on both layouts (runs/release_1_1). The ECO adds
-809 cells and removes 92, moves and resizes only SRAM feed buffers, and
-reroutes 2,081 nets (runs/eco_01). The bench on the patched copy has new
-tests of `RECOVERED`, and two proofs cover what no run reaches, the count's
-saturation and the register's upper bits (`make eco-formal`, seen to fail
-on faulty copies with `make eco-formal-test`). The hand-off views of 1.1
-(`make eco-views`) were read back on the ECO layout, and their netlist,
-SPEF and SDC match the sign-off run within 0.85 ps at every endpoint
-(runs/views_02).
+Releases 1.0 and 1.1 were signed off again from a clean clone of commit
+8ba4abe, with the locked files compared: SIGNOFF PASS hru (30 passed) and
+SIGNOFF PASS hru_eco (31 passed), every own check passing and both
+final.def files equal to their release runs' (run signoff_05).
 
-Open in release 1.1: the block's worst setup path is now in s02 at +9.1 ps,
-from the s01 pixel registers that the new compares tap, and the clock-path
-limit is checked by the project's clock report alone, since OpenSTA reads
-it but judges no pin against it (runs/views_02).
+The own checks read a layout through a loader that now matches sign-off's
+timing within 1.4 ps at every stage's worst endpoint, and release 1.0's
+checks are run with the flow's extraction again (runs/loader_01).
 
-Still open from release 1.0: the mutant survivors of the stripe controller's
-reset values and of the clock-gate enables (runs/mutants_01), and SRAM
-timing and power rest on the macro's typical-only view and are estimates.
+Open: release 1.1's worst setup path is in s02 at +9.1 ps, from the s01
+pixel registers that the new compares tap; the clock-path limit is checked
+by the project's clock report alone, since OpenSTA judges no pin against
+it (runs/views_02); the mutant survivors of the stripe controller's reset
+values and of the clock-gate enables (runs/mutants_01); SRAM timing and
+power rest on the macro's typical-only view.
 
 ## Targets and measured figures
 
 The figures below come from the release runs of both releases in one clean
 checkout of commit 913ab28 (runs/release_1_1; release 1.0's own record is
-runs/release_1_0) and from the project's own checks on the same layouts.
+runs/release_1_0) and from the project's own checks on the same layouts,
+with the stage balance of both read again through the corrected loader
+(runs/loader_01).
 
 | Target | Limit | Release 1.1 (ECO layout) | Release 1.0 | Measured by |
 |---|---|---|---|---|
@@ -87,7 +88,7 @@ runs/release_1_0) and from the project's own checks on the same layouts.
 | Static IR drop, 3 mW a macro | 2.5% a rail | 1.35% (9.5 mV), worst rail | 1.40% VSS (9.8 mV) | sign-off ir |
 | SLVT share | at most 28% of cells | 5.50% | 5.49% | make vt-share |
 | Idle standard-cell power | at most 15% of full load | 3.02% at TT | 2.64% | make idle-power |
-| Stage balance | within 70 ps of the worst stage | 63.4 ps (s07) | 56.8 ps | make stage-slack |
+| Stage balance | within 70 ps of the worst stage | 63.1 ps (s07), run loader_01 | 56.5 ps, run loader_01 | make stage-slack |
 | Fanout of advance and mode registers | at most 32 loads | 25 (advance), 20 (mode) | 25, 20 | make fanout |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | the same | sign-off drc, lvs |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
@@ -97,7 +98,8 @@ runs/release_1_0) and from the project's own checks on the same layouts.
 | ECO change against release 1.0 | goals of the ECO's configuration | 809 cells added, 92 removed, 8 moved, 8 resized, 2,081 nets rerouted | -- | sign-off frozen, goals |
 
 The per-stage slack table is `doc/stage_table.rst`, generated from release
-1.1's layout by `make eco-stage-table`.
+1.1's ECO layout by `make stage-table` with the variables of `make
+eco-stage-table` (run loader_01).
 
 ## Documents
 
@@ -133,8 +135,9 @@ CI also runs the ECO's bench on the patched copy and its two proofs.
 Other targets: `make synth`, `make flow` (floorplan to GDS of release 1.0;
 stages restart from the one whose inputs changed), `make views` (the
 hand-off views), `make eco` and `make eco-views` (release 1.1's layout and
-views), `make signoff` (the whole sign-off of both releases and the
-project's own checks; `SIGNOFF_FLAGS=--release` gives the release runs),
+views), `make eco2` and `make eco2-views` (ECO 2's layout and views),
+`make signoff` (the whole sign-off of the three layouts and the project's
+own checks on each; `SIGNOFF_FLAGS=--release` gives the release runs),
 `make stage-table`, `make checks-test` (the own checks, each seen to fail
 on a bad input).
 
@@ -144,8 +147,8 @@ without one, `.ci/run` makes a plain folder.
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its
-configurations are `signoff/hru.toml` and, for release 1.1,
-`signoff/hru_eco.toml`, with the locked limits in
+configurations are `signoff/hru.toml`, `signoff/hru_eco.toml` for release
+1.1 and `signoff/hru_eco2.toml` for ECO 2, with the locked limits in
 `signoff/hru.limits.toml`), OpenROAD for the routed layout's extraction and
 the pictures, KLayout for the GDS merge, Verilator, Python 3 and GNU make. Synthesis, place and route,
 simulation and equivalence tools are named only in `tools/`, whose

@@ -113,12 +113,12 @@ ci-step-%: FORCE
 
 $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(addprefix ci-step-,$(CI_NEEDS_$(step))))))
 
-# The whole sign-off of the three releases. Release 1.0: the layout from
+# The whole sign-off of the three layouts. Release 1.0: the layout from
 # the netlist to GDS, the command, then the project's own checks. ECO 1
 # (release 1.1): the patched copy, its synthesis, the ECO stage on release
 # 1.0's routed layout, its views, the command on its own configuration and
-# the same checks on its layout. ECO 2 (release 1.2): the sizing stage on
-# release 1.1's routed layout, then the same steps. An own check that fails is open only while
+# the same checks on its layout. ECO 2: the sizing stage on release 1.1's
+# routed layout, then the same steps. An own check that fails is open only while
 # signoff/pending lists its name; otherwise the target fails.
 # SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_RUN_JOBS ?= 8

@@ -250,11 +250,11 @@ sign-off's, on the workload's full-load window at TT.
 Figure                                      Release 1.1      Stage of         Stage of
                                                              e5e7273          0e9bbf7
 ==========================================  ===============  ===============  ===============
-Standard-cell power (mW)                    58.12            56.19            P_NEW
-Setup, worst at SS (ps)                     +9.1             +11.5            S_NEW
-Hold, worst (ps)                            +3.4 (FF)        +1.7             H_NEW
-Nets whose wires changed (sign-off)         --               16,787           N_NEW
-Checks passed                               30               29               C_NEW
+Standard-cell power (mW)                    58.12            56.19            56.28
+Setup, worst at SS (ps)                     +9.1             +11.5            +8.7
+Hold, worst (ps)                            +3.4 (FF)        +1.7             +1.9 (FF)
+Nets whose wires changed (sign-off)         --               16,787           16,793
+Checks passed                               30               29               29
 Insertion at the registers, SS (ps)         344.6            352.1            354.2
 ==========================================  ===============  ===============  ===============
 
@@ -263,15 +263,33 @@ The layout of e5e7273 failed the goals on power (pending) and on
 gives the router: sign-off counts every net whose wires changed, and the
 router had moved 10,532 more. The bound is now 18,500, that count plus a
 tenth. Its ``record`` check had no row yet, which the run on 0e9bbf7's
-layout wrote with ``--record``. VERDICT_NEW
+layout wrote with ``--record``. VERDIC2.22
 
 Power by class, from sign-off's instance table of each run (mW; the scan
 flops are taken together, since a resized flop changes class):
 
-CLASS_TABLE
+================================  ===========  ========  ========
+Class                             Release 1.1  e5e7273   0e9bbf7
+================================  ===========  ========  ========
+Scan flops                        29.10        28.78     28.79
+Clock leaf buffers                7.19         6.25      6.32
+Buffers and inverters, datapath   9.68         9.13      9.13
+Other logic                       9.10         9.02      9.02
+Clock trunk buffers               2.25         2.22      2.22
+Clock gates                       0.81         0.79      0.79
+Total                             58.12        56.19     56.28
+================================  ===========  ========  ========
 
 The project's own checks on 0e9bbf7's layout, run in the clone:
-OWN_NEW
+floorplan and scan check, fanout (25 loads), SLVT share (5.28%), reset
+and scan simulations and stage balance (22.0 ps, worst stage 8.7 ps)
+pass. Idle standard-cell power falls at both corners, as the target asks:
+1.712 mW at TT (1.753 in release 1.1) and 2.639 mW at SS (2.823). The
+clock report fails at SS in both modes on 354.2 ps of insertion at the
+registers, over the 350 ps cap (release 1.1: 344.6 ps). The stage reads the
+middle arrival at SS only for the three latest registers of each leaf that
+it resizes, and the register at 354.2 ps was not traced. This stands open
+in ``signoff/pending`` beside the power goal.
 
 6. What limits it
 =================

@@ -40,3 +40,4 @@ eco2_01c,2026-12-26,e87f598+,ECO 2 sizing,,,,,,,,"attempt 3, the committed metho
 signoff_05,2026-12-26,8ba4abe,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN_JOBS=8 from a clean clone with the locked folder beside it: SIGNOFF PASS hru (30 passed, lock compared) and SIGNOFF PASS hru_eco (31 passed), every own check of both; final.def bcbb7389 and a379de38 as in their release runs; release 1.0's checks read the flow's SPEF (stage spread 56.5 ps, idle 2.64%); its ECO 2 step was stopped and rerun at 0e9bbf7"
 eco2_01,2026-12-26,0e9bbf7,ECO 2 route,8.7,0,,0,,,,"make eco2 in the clean clone brought to 0e9bbf7, 32 min: 12,104 cells resized (496 clock leaves), none added, removed or moved, 6,255 nets given to the router; flow timer at SS: worst 8.72 ps, 51 endpoints within 10 ps and 890 within 25 ps (start 9.08, 85, 785); clock report 354.2 ps insertion at SS, over 350"
 signoff_eco2_01,2026-12-26,e5e7273,sign-off,11.5,0,1.7,0,,,,"whole sign-off of hru_eco2.toml on the stage's layout of e5e7273: 29 passed; goals failed on power (56.19 mW, pending, 58.12 in release 1.1) and nets_rerouted (16,787 over the first bound of 7,500); record had no row; frozen and equiv pass"
+signoff_eco2_02,2026-12-26,0e9bbf7,sign-off,8.7,0,1.9,0,,,,"whole sign-off of hru_eco2.toml with --record on the stage's layout of 0e9bbf7 from the clean clone: SIGNOFF OPEN, 29 passed, open only the power goal (56.28 mW against 55.21; release 1.1 58.12); frozen passes with 12,104 resized, 0 added, removed or moved, 16,793 nets rerouted; hold +1.9 FF, +9.0 TT, +9.0 SS; own checks pass but the clock report (354.2 ps insertion at SS over 350); idle 1.712 mW TT, 2.639 mW SS (1.1: 1.753, 2.823)"

@@ -37,3 +37,23 @@ hru_eco,setup_slack_ns,0.009115
 hru_eco,synth_cells,91914
 hru_eco,timed_endpoints,82171
 hru_eco,wire_length_um,856200
+hru_eco2,bench_full_end_ns,4300.09
+hru_eco2,bench_full_start_ns,1391.77
+hru_eco2,bench_idle_end_ns,7623.82
+hru_eco2,bench_idle_start_ns,5523.82
+hru_eco2,bench_latency_cycles,36
+hru_eco2,bench_pixels_per_cycle,1.9964
+hru_eco2,cell_area_um2,15798
+hru_eco2,core_area_um2,66755
+hru_eco2,die_area_um2,67882.8
+hru_eco2,excepted_endpoints,624
+hru_eco2,exceptions,14
+hru_eco2,hold_slack_ns,0.001927
+hru_eco2,max_delays_ns,3.209
+hru_eco2,period_ns,0.709
+hru_eco2,power_mw,108.429
+hru_eco2,setup_slack_ns,0.008715
+hru_eco2,standard_cell_power_mw,56.2779
+hru_eco2,synth_cells,91914
+hru_eco2,timed_endpoints,82171
+hru_eco2,wire_length_um,859113

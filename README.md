@@ -22,7 +22,7 @@ the routing on M4 to M7, without the power straps. A routed picture with the str
 |---|---|---|---|
 | 1.0 | 6850d4d | `make flow`, from `rtl/` | SIGNOFF PASS hru, 29 passed (runs/release_1_0) |
 | 1.1 | 913ab28 | `make eco`, ECO 1 on 1.0's routed layout | SIGNOFF PASS hru_eco, 30 passed (runs/release_1_1) |
-| 1.2 | not made | `make eco2`, ECO 2 on 1.1's routed layout | power goal missed, pending (runs/eco2_01) |
+| 1.2 | not made | `make eco2`, ECO 2 on 1.1's routed layout | SIGNOFF OPEN hru_eco2, 29 passed, power goal open (runs/eco2_01) |
 
 **Release 1.0** is the layout that `make flow` builds from the RTL. Its
 known weakness is the clock-tree slew at the SRAM clock gates, up to 122.6
@@ -39,7 +39,8 @@ patches a copy of the sources with `eco/*.patch`, synthesizes it and runs
 release 1.1's routed layout for power, with no cell added, removed or
 moved. Its goal is 55.21 mW of standard-cell power at full load, 5% below
 release 1.1's 58.12 mW. Three attempts reached at best 56.19 mW in
-sign-off (-3.3%), on the stage's layout of commit e5e7273. Sizing
+sign-off (-3.3%), on the stage's layout of commit e5e7273, and the
+committed stage's layout reads 56.28 mW (run signoff_eco2_02). Sizing
 could give about 3.9 mW with timing not held, and three quarters of the LVT
 logic lies on paths within 75 ps of a miss at SS, where RVT, about a
 quarter slower, fits on few cells (runs/eco2_01). The goal stands in

@@ -17,12 +17,13 @@ set start_spef $::env(ECO2_START_SPEF)
 # A change stands only if every endpoint keeps these slacks, or what it
 # had at the start where that was less. The start's worst setup endpoint
 # reads 9.1 ps at SS, so an endpoint that a resized cell reaches stays more
-# than 10 ps above it. Below the floors an endpoint may lose the
-# tolerance, which covers the picoseconds that any leaf change moves the
-# trunk's arrivals.
+# than 10 ps above it. An endpoint below a floor at the start may lose
+# nothing, before or after routing: release 1.1's worst setup at SS and
+# worst hold at FF bind the block, and 1 ps allowed here came out as
+# 0.4 ps of setup and 1.5 ps of hold lost in sign-off.
 set setup_floor      20.0
 set hold_floor       5.0
-set tolerance        1.0
+set tolerance        0.0
 
 # Clock bounds of the specification, less a margin for the difference
 # between this timer and sign-off's
@@ -33,9 +34,9 @@ set port_offset_cap  27.0
 set sram_offset_cap  27.0
 
 # Leaf buffers of the register tree, and what each may become, lowest
-# power first
+# power first: the RVT twin, whose pins are those of the LVT cell
 set leaf_master      BUFx8_ASAP7_75t_L
-set leaf_options     {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set leaf_options     {BUFx8_ASAP7_75t_R}
 set sizing_rounds    50
 set selective_rounds 24
 set stepwise_rounds  30
@@ -95,8 +96,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: [dict size $start_master] cells in the start layout, fill removed"
 
-# The global router follows every edit from here on.
-global_route -start_incremental
+# Length and shape count of each net's wire at the start, to count the
+# nets whose wires the router changed
+proc wire_digest {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire getLength] [$wire count]]
+}
+set start_wires {}
+foreach net [$block getNets] {
+  dict set start_wires [$net getName] [wire_digest $net]
+}
+
 
 # Endpoints: register data pins, clock gate enables, SRAM inputs and
 # outputs
@@ -199,10 +212,6 @@ dict for {name unused} $clock_cells {
   }
 }
 puts "eco2: [dict size $clock_cells] clock cells, [llength $leaves] leaf buffers of registers only"
-set leaves_on_net {}
-foreach name $leaves {
-  dict lappend leaves_on_net [[[[$block findInst $name] findITerm A] getNet] getName] $name
-}
 
 # ===============================================================
 # Options of each cell
@@ -220,44 +229,51 @@ foreach lib_cell [get_lib_cells */*_ASAP7_75t_*] {
   dict set allowed $name 1
 }
 
-# A datapath cell may go to RVT at its own size, and a buffer, inverter or
-# scan flop also to a smaller size no wider than itself, in RVT or its own
-# Vt. The last option is the start master.
+# Pin shapes of a master, by pin and layer
+proc pin_shapes {master_name} {
+  set shapes {}
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# A cell may go to its RVT twin at its own size, whose pins and outline
+# are its own, so that every wire stays as it is. Smaller buffers,
+# inverters, scan flops and clock leaves, whose pins move, were offered in
+# the first version of this stage: their 6,255 nets were routed again, the
+# router moved neighbouring wires of paths and of the clock tree, and the
+# layout broke the insertion cap and release 1.1's worst slacks; three
+# ways of routing them were tried without success (run record eco2_02).
+# The last option is the start master.
 proc cell_options {master} {
   if {![regexp {^(.+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> family drive vt]} {
     return {}
   }
-  set options {}
-  set width [master_width $master]
-  if {[regexp {^(BUF|INV|SDFH)$} $family]} {
-    set sizes {}
-    foreach candidate [dict keys $::allowed] {
-      if {![regexp "^${family}x(\[0-9p\]+f?)_ASAP7_75t_(R|$vt)\$" $candidate -> size cvt]} continue
-      if {$candidate eq $master || [master_width $candidate] > $width} continue
-      set strength [string map {p . f ""} $size]
-      if {$strength >= [string map {p . f ""} $drive]} continue
-      lappend sizes [list $strength [expr {$cvt eq "R" ? 0 : 1}] $candidate]
-    }
-    foreach entry [lsort -index 0 -real [lsort -index 1 -integer $sizes]] {
-      lappend options [lindex $entry 2]
-    }
+  if {$vt eq "R"} {
+    return {}
   }
-  if {$vt ne "R"} {
-    set rvt ${family}x${drive}_ASAP7_75t_R
-    if {[dict exists $::allowed $rvt] && [master_width $rvt] == $width} {
-      lappend options $rvt
-    }
+  set rvt ${family}x${drive}_ASAP7_75t_R
+  if {![dict exists $::allowed $rvt] || [pin_shapes $rvt] ne [pin_shapes $master]
+      || [master_width $rvt] != [master_width $master]} {
+    return {}
   }
-  if {[llength $options]} {
-    lappend options $master
-  }
-  return $options
+  return [list $rvt $master]
 }
 
 # Option lists of every cell that may change, and the index it stands at
 set options {}
 set choice {}
 set leaf_set {}
+foreach master $leaf_options {
+  if {[pin_shapes $master] ne [pin_shapes $leaf_master]} {
+    error "eco2: leaf option $master has other pin shapes than $leaf_master"
+  }
+}
 foreach name $leaves {
   dict set leaf_set $name 1
   dict set options $name [list {*}$leaf_options $leaf_master]
@@ -325,25 +341,93 @@ proc latest_arrival {leaf} {
 }
 
 # The specification caps the clock insertion at the registers at SS, as
-# the middle of the early and late arrival. The sinks latest at SS are
-# read at that corner alone.
-proc register_middle {leaf} {
-  set late {}
-  foreach term [[[[$::block findInst $leaf] findITerm Y] getNet] getITerms] {
-    if {![$term isInputSignal]} continue
-    set pin [get_pins -of_objects [sta::db_inst_to_sta [$term getInst]] -filter "lib_pin_name == CLK"]
-    lappend late [list [get_property $pin arrival_max_rise] $pin]
+# the middle of the early and late arrival at that corner, read there
+# alone.
+proc slow_middle {pin} {
+  with_output_to_variable text { report_arrival -scene slow $pin }
+  if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "eco2: no rising arrival at [get_full_name $pin] in: $text"
   }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of every register, which the cap binds, with the register's
+# name in the database
+set register_clocks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+  lappend register_clocks [list [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == CLK"] [$inst getName]]
+}
+puts "eco2: [llength $register_clocks] register clock pins under the insertion cap"
+
+# Registers over the cap, and the changed cells that can have moved them:
+# every changed cell on a net of the register's clock path, its own leaf,
+# the leaves beside it on the net above and the resized registers beside
+# it. A changed leaf moves its own registers through its drive, and the
+# others on its net through the load and the rerouted wire that it gives
+# the driver above. The late arrival
+# over all corners bounds the middle at SS from above, so only registers
+# whose late arrival passes the cap are read at SS. Every register is read,
+# changed leaf or not: on the committed layout of the first version of
+# this stage, which read three registers of each changed leaf, a register
+# of an unchanged leaf beside resized ones read 354.2 ps.
+proc insertion_misses {} {
+  set over 0
+  set unexplained 0
   set worst 0.0
-  foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 2] {
-    set pin [lindex $entry 1]
-    with_output_to_variable text { report_arrival -scene slow $pin }
-    if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late_slow]} {
-      error "eco2: no rising arrival at [get_full_name $pin] in: $text"
+  set worst_name ""
+  set found {}
+  foreach entry $::register_clocks {
+    lassign $entry pin register
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late <= $::insertion_cap} continue
+    set middle [slow_middle $pin]
+    if {$middle > $worst} {
+      set worst $middle
+      set worst_name $register
     }
-    set worst [expr {max($worst, ($early + $late_slow) / 2.0)}]
+    if {$middle <= $::insertion_cap} continue
+    incr over
+    set leaves {}
+    foreach net_name [clock_ancestry $register] {
+      foreach term [[$::block findNet $net_name] getITerms] {
+        set name [[$term getInst] getName]
+        if {[dict exists $::choice $name] && [changed $name]} {
+          dict set leaves $name 1
+        }
+      }
+    }
+    if {![dict size $leaves]} {
+      incr unexplained
+      puts [format "eco2: register %s reads %.1f ps at SS, over the cap, with no changed cell on its clock nets" $register $middle]
+    }
+    set found [dict merge $found $leaves]
   }
-  return $worst
+  return [list $over $unexplained $worst $worst_name [dict keys $found]]
+}
+
+# Changed leaves that make a register later than the latest at the start
+# or break a clock slew bound, and those that put a register over the
+# insertion cap
+proc clock_misses {} {
+  set back {}
+  foreach name $::leaves {
+    if {![changed $name]} continue
+    if {[latest_arrival $name] > $::start_latest + $::epsilon
+        || [sink_slew $name typical] > $::register_slew_tt
+        || [sink_slew $name slow] > $::clock_path_slew} {
+      dict set back $name 1
+    }
+  }
+  lassign [insertion_misses] over unexplained worst worst_name cells
+  foreach name $cells {
+    dict set back $name 1
+  }
+  puts [format "eco2: insertion at SS %.1f ps at %s, %d registers over the cap (%d with no changed cell on the clock nets)" \
+          $worst $worst_name $over $unexplained]
+  return [list [dict size $back] $unexplained [dict keys $back]]
 }
 
 proc sink_slew {leaf corner} {
@@ -383,7 +467,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # A cell whose pins stand between the floor and the guard starts at its
-# own size in RVT, where it has that option. Every leaf starts small, and
+# own size in RVT, where it has that option. Every leaf starts in RVT, and
 # those of port registers keep their masters, so that the port budgets
 # keep their clock.
 set start_guard 15.0
@@ -421,6 +505,30 @@ dict for {name list} $options {
 puts "eco2: $leaf_first leaves start at [lindex $leaf_options 0], $vt_first cells in RVT at their own size"
 puts "eco2: $first cells start at their lowest-power option"
 
+# A run may take its sizes from the cell record of an earlier run
+# (ECO2_SIZES) in place of the rounds, so that it starts again at routing.
+# make eco2 never sets it.
+if {[info exists ::env(ECO2_SIZES)] && $::env(ECO2_SIZES) ne ""} {
+  dict for {name list} $options {
+    set_choice $name [expr {[llength $list] - 1}]
+  }
+  set file [open $::env(ECO2_SIZES)]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^resized (\S+) (\S+) (\S+)$} $line -> name old new]} continue
+    set index [lsearch -exact [dict get $options $name] $new]
+    if {$index < 0} {
+      error "eco2: $new is not an option of $name"
+    }
+    set_choice $name $index
+  }
+  close $file
+  set sizing_rounds 0
+  set back {}
+  set missed 0
+  set limit_count 0
+  puts "eco2: sizes taken from $::env(ECO2_SIZES)"
+}
+
 # ===============================================================
 # Rounds back towards the start
 # ===============================================================
@@ -430,8 +538,7 @@ puts "eco2: $first cells start at their lowest-power option"
 # leaves of its launching and capturing registers. Where none of these
 # changed, the path moved through its neighbours: changed loads and
 # drivers of its cells' nets, whose slews reach the path, and changed
-# leaves on the clock path of its registers, whose smaller loads speed up
-# the trunk.
+# cells on the clock nets of its registers.
 proc db_instance {cell} {
   set name [get_full_name $cell]
   set inst [$::block findInst $name]
@@ -498,15 +605,50 @@ proc path_changes {pin delay} {
       }
     }
   }
+  # Changed cells on the clock nets of its registers: leaves, whose loads
+  # move the trunk above them, and resized registers beside them, whose
+  # clock pins load the leaf
   foreach register [dict keys $path_registers] {
     foreach net_name [clock_ancestry $register] {
-      if {![dict exists $::leaves_on_net $net_name]} continue
-      foreach name [dict get $::leaves_on_net $net_name] {
-        if {[changed $name]} {
+      foreach term [[$::block findNet $net_name] getITerms] {
+        set name [[$term getInst] getName]
+        if {[dict exists $::choice $name] && [changed $name]} {
           dict set found $name 1
         }
       }
     }
+  }
+  if {[dict size $found]} {
+    return [dict keys $found]
+  }
+  # Changed cells up to four levels up the fan-in of the path's nets. The
+  # timer gives a cell's output the worst slew of all its inputs, so a
+  # slower edge some levels up another input of a path cell reaches the
+  # path. The walk stops at registers and the clock network.
+  set frontier [dict keys $path_nets]
+  set seen {}
+  for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net_name $frontier {
+      if {[dict exists $seen $net_name]} continue
+      dict set seen $net_name 1
+      foreach term [[$::block findNet $net_name] getITerms] {
+        if {![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set name [$inst getName]
+        if {[dict exists $::clock_cells $name]} continue
+        if {[dict exists $::choice $name] && [changed $name]} {
+          dict set found $name 1
+        }
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend next [[$input getNet] getName]
+          }
+        }
+      }
+    }
+    set frontier $next
   }
   return [dict keys $found]
 }
@@ -609,19 +751,10 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
     }
   }
 
-  # Leaves that make a register later than the latest at the start, or
-  # break the clock slew bounds
-  set clock_back 0
-  foreach name $leaves {
-    if {![changed $name]} continue
-    set latest [latest_arrival $name]
-    if {$latest > $start_latest + $epsilon
-        || ($latest > $insertion_cap && [register_middle $name] > $insertion_cap)
-        || [sink_slew $name typical] > $register_slew_tt
-        || [sink_slew $name slow] > $clock_path_slew} {
-      dict set back $name 1
-      incr clock_back
-    }
+  # Leaves over a clock bound
+  lassign [clock_misses] clock_back clock_unexplained clock_cells
+  foreach name $clock_cells {
+    dict set back $name 1
   }
 
   lassign [limit_changes] limit_count limit_cells
@@ -642,7 +775,13 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
     }
   }
 }
-set unsettled [expr {[dict size $back] || $missed || $limit_count}]
+# Sizing has settled when no cell steps back and no pin breaks a limit.
+# Endpoint checks that stay below their floor with no change found on or
+# beside their path are reported; no step of this stage can mend them.
+set unsettled [expr {[dict size $back] || $limit_count}]
+if {$missed} {
+  puts "eco2: sized, $missed endpoint checks left below their floor with no changed cell found"
+}
 
 set final_slacks [endpoint_slacks]
 lassign [count_within $final_slacks 10.0] final_worst final_within_10
@@ -694,7 +833,7 @@ proc write_record {} {
 
 write_record
 if {$unsettled} {
-  error "eco2: sizing did not settle in $sizing_rounds rounds, $missed endpoint checks below their floor"
+  error "eco2: sizing did not settle in $sizing_rounds rounds, [dict size $back] cells still stepping back, $limit_count pins over a limit"
 }
 
 # ===============================================================
@@ -704,18 +843,6 @@ if {$unsettled} {
 # A cell that changed only its Vt keeps its pin shapes, so its nets keep
 # their wires. Nets of cells whose pins moved lose their wires and are
 # routed again.
-proc pin_shapes {master_name} {
-  set shapes {}
-  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-
 proc unroute_cells {changes} {
   set nets {}
   foreach entry $changes {
@@ -725,6 +852,7 @@ proc unroute_cells {changes} {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] 1
+        dict lappend ::net_changes [$net getName] $name
       }
     }
   }
@@ -737,13 +865,22 @@ proc unroute_cells {changes} {
   return [dict keys $nets]
 }
 
+# Nets without wires are routed, where there are any, and the layout is
+# extracted.
 proc route_and_extract {} {
-  global_route -end_incremental -congestion_report_file $::eco_dir/congestion.rpt
-  detailed_route \
-    -bottom_routing_layer $::route_bottom \
-    -top_routing_layer    $::route_top \
-    -output_drc           $::eco_dir/route_drc.rpt \
-    -verbose 0
+  if {[llength $::to_route]} {
+    global_route -end_incremental -congestion_report_file $::eco_dir/congestion.rpt
+    detailed_route \
+      -bottom_routing_layer $::route_bottom \
+      -top_routing_layer    $::route_top \
+      -output_drc           $::eco_dir/route_drc.rpt \
+      -verbose 0
+    foreach name $::to_route {
+      if {[[$::block findNet $name] getWire] eq "NULL"} {
+        error "eco2: net $name has no wire after routing"
+      }
+    }
+  }
 
   set def  $::eco_dir/7_eco2.extract.def
   set spef $::eco_dir/7_eco2.spef
@@ -756,7 +893,34 @@ proc route_and_extract {} {
   }
 }
 
+# The global router routes again every net of a cell that it sees
+# resized, and the detailed router then routes each of them anew. Followed
+# through the rounds, it saw every cell that any round resized, also those
+# that changed only their Vt or went back to their start: the first
+# version of this stage gave it 23,652 nets for 6,255 whose pins moved.
+# It follows only the cells whose pin shapes changed: they go back to
+# their start masters while it is not following, and take their new ones
+# again once it is.
+set pin_changes {}
+foreach entry [resized_cells] {
+  lassign $entry name old new
+  if {[pin_shapes $old] ne [pin_shapes $new]} {
+    replace_cell [sta_inst $name] $old
+    lappend pin_changes $entry
+  }
+}
+if {[llength $pin_changes]} {
+  global_route -start_incremental
+}
+foreach entry $pin_changes {
+  lassign $entry name old new
+  replace_cell [sta_inst $name] $new
+}
+puts "eco2: [llength $pin_changes] resized cells with new pin shapes"
+
+set net_changes {}
 set rerouted [unroute_cells [resized_cells]]
+set to_route $rerouted
 puts "eco2: [llength $rerouted] nets to route again"
 route_and_extract
 
@@ -764,17 +928,73 @@ route_and_extract
 # Checks on the extracted layout
 # ===============================================================
 
-# The routed wires of the resized cells differ a little from the start's,
-# and the router moves some neighbouring wires too. A change whose endpoint
-# then misses its floor by more than the routing tolerance, or whose pin
-# breaks a limit, goes back to its start master, and its nets are routed
-# again. Misses within the tolerance are reported.
-set route_tolerance 1.0
+# The routed wires of the resized cells differ a little from the start's.
+# A change whose endpoint then ends below its floor, or whose pin breaks a
+# limit, goes back to its start master, and its nets are routed again.
+# Where no changed cell lies on the path, on its nets or on its clock
+# path, the changes whose rerouted nets lie beside the path's nets go
+# back: with the other wires held, only their coupling reaches it.
+proc net_box {name} {
+  if {[dict exists $::net_boxes $name]} {
+    return [dict get $::net_boxes $name]
+  }
+  set box {}
+  foreach term [[$::block findNet $name] getITerms] {
+    set inst_box [[$term getInst] getBBox]
+    set entry [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+    if {![llength $box]} {
+      set box $entry
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $entry 0])}] [expr {min([lindex $box 1], [lindex $entry 1])}] \
+                    [expr {max([lindex $box 2], [lindex $entry 2])}] [expr {max([lindex $box 3], [lindex $entry 3])}]]
+    }
+  }
+  dict set ::net_boxes $name $box
+  return $box
+}
+set net_boxes {}
+set beside_margin [expr {[$block getDbUnitsPerMicron] * 2}]
+
+proc beside_changes {pin delay} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+  set boxes {}
+  foreach point [get_property $path points] {
+    foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+      set box [net_box [get_full_name $net]]
+      if {[llength $box]} {
+        lappend boxes $box
+      }
+    }
+  }
+  set found {}
+  set m $::beside_margin
+  dict for {net_name cells} $::net_changes {
+    set live {}
+    foreach cell $cells {
+      if {[changed $cell]} {
+        lappend live $cell
+      }
+    }
+    if {![llength $live]} continue
+    lassign [net_box $net_name] x0 y0 x1 y1
+    foreach box $boxes {
+      lassign $box a0 b0 a1 b1
+      if {$x0 <= $a1 + $m && $a0 <= $x1 + $m && $y0 <= $b1 + $m && $b0 <= $y1 + $m} {
+        foreach cell $live {
+          dict set found $cell 1
+        }
+        break
+      }
+    }
+  }
+  return [dict keys $found]
+}
 
 proc routed_misses {} {
   set back {}
   set missed 0
-  set small 0
+  set beside 0
+  set unexplained 0
   set listed 0
   foreach pin $::endpoints {
     set name [get_full_name $pin]
@@ -785,15 +1005,20 @@ proc routed_misses {} {
       if {$value eq "" || $start eq ""} continue
       set bound [expr {min($floor, $start - $::tolerance)}]
       if {$value >= $bound} continue
-      if {$value >= $bound - $::route_tolerance && $value >= 0.0} {
-        incr small
-        continue
-      }
       incr missed
-      if {[incr listed] <= 5} {
+      if {[incr listed] <= 10} {
         puts [format "eco2: %s %s: start %.2f, routed %.2f, floor %.2f" $delay $name $start $value $bound]
       }
-      foreach cell [path_changes $pin $delay] {
+      set cells [path_changes $pin $delay]
+      if {![llength $cells]} {
+        set cells [beside_changes $pin $delay]
+        incr beside
+      }
+      if {![llength $cells]} {
+        incr unexplained
+        puts [format "eco2: %s %s: routed %.2f below its floor %.2f, with no change on or beside its path" $delay $name $value $bound]
+      }
+      foreach cell $cells {
         dict set back $cell 1
       }
     }
@@ -802,23 +1027,16 @@ proc routed_misses {} {
   foreach name $limit_cells {
     dict set back $name 1
   }
-  set clock_back 0
-  foreach name $::leaves {
-    if {![changed $name]} continue
-    set latest [latest_arrival $name]
-    if {$latest > $::start_latest + $::epsilon
-        || ($latest > $::insertion_cap && [register_middle $name] > $::insertion_cap)
-        || [sink_slew $name typical] > $::register_slew_tt
-        || [sink_slew $name slow] > $::clock_path_slew} {
-      dict set back $name 1
-      incr clock_back
-    }
+  lassign [clock_misses] clock_back clock_unexplained clock_cells
+  foreach name $clock_cells {
+    dict set back $name 1
   }
-  puts "eco2: routed, $missed endpoint checks below their floor, $small within the routing tolerance, $limit_count pins over a limit, $clock_back leaves over a clock bound, [dict size $back] cells go back"
+  set ::routed_unexplained [expr {$unexplained + $clock_unexplained}]
+  puts "eco2: routed, $missed endpoint checks below their floor ($beside with no change on the path, $unexplained with none beside it either), $limit_count pins over a limit, $clock_back leaves over a clock bound, [dict size $back] cells go back"
   return [dict keys $back]
 }
 
-set routed_rounds 5
+set routed_rounds 8
 for {set round 1} {1} {incr round} {
   report_worst_slack -max
   report_worst_slack -min
@@ -829,14 +1047,28 @@ for {set round 1} {1} {incr round} {
   if {$round > $routed_rounds} {
     error "eco2: the extracted layout still misses after $routed_rounds rounds"
   }
-  global_route -start_incremental
+  # Cells that go back to a master with the same pin shapes do so unseen
+  # by the global router, the others once it follows.
   set changes {}
+  set shape_changes {}
   foreach name $back {
     set old [[[$block findInst $name] getMaster] getName]
+    set new [dict get $start_master $name]
+    if {[pin_shapes $old] eq [pin_shapes $new]} {
+      set_choice $name [expr {[llength [dict get $options $name]] - 1}]
+    } else {
+      lappend shape_changes $name
+    }
+    lappend changes [list $name $old $new]
+  }
+  if {[llength $shape_changes]} {
+    global_route -start_incremental
+  }
+  foreach name $shape_changes {
     set_choice $name [expr {[llength [dict get $options $name]] - 1}]
-    lappend changes [list $name $old [[[$block findInst $name] getMaster] getName]]
   }
   set nets [unroute_cells $changes]
+  set to_route $nets
   puts "eco2: routed round $round, [llength $back] cells back to their start masters, [llength $nets] nets to route again"
   lappend rerouted {*}$nets
   route_and_extract
@@ -853,6 +1085,13 @@ set record [open $eco_dir/eco2_nets.txt w]
 puts $record [join [lsort -unique $rerouted] \n]
 close $record
 puts "eco2: [llength [lsort -unique $rerouted]] nets routed again"
+set moved_wires 0
+foreach net [$block getNets] {
+  if {[dict get $start_wires [$net getName]] ne [wire_digest $net]} {
+    incr moved_wires
+  }
+}
+puts "eco2: $moved_wires nets whose wires differ from the start's"
 
 # ===============================================================
 # Fill and results

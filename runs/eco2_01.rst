@@ -263,7 +263,7 @@ The layout of e5e7273 failed the goals on power (pending) and on
 gives the router: sign-off counts every net whose wires changed, and the
 router had moved 10,532 more. The bound is now 18,500, that count plus a
 tenth. Its ``record`` check had no row yet, which the run on 0e9bbf7's
-layout wrote with ``--record``. VERDIC2.22
+layout wrote with ``--record``.
 
 Power by class, from sign-off's instance table of each run (mW; the scan
 flops are taken together, since a resized flop changes class):

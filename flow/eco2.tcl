@@ -213,6 +213,53 @@ dict for {name unused} $clock_cells {
 }
 puts "eco2: [dict size $clock_cells] clock cells, [llength $leaves] leaf buffers of registers only"
 
+# Nets of the clock path of each register and clock gate, from its clock
+# pin to the port, traced once on the start layout: sizing leaves the
+# tree's connections as they are. Traced during the rounds, after a leaf
+# had been resized and set back, the walk stopped at the register's own
+# net, and misses on paths whose leaves' neighbours had changed went
+# unexplained (run record eco2_02).
+proc trace_clock_nets {inst} {
+  set nets {}
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL"} {
+    return {}
+  }
+  set net [$term getNet]
+  while {$net ne "NULL" && [llength $nets] < 64} {
+    lappend nets [$net getName]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![dict exists $::clock_cells [$driver getName]]} break
+    set next "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return $nets
+}
+
+set clock_nets_of {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+  dict set clock_nets_of [$inst getName] [trace_clock_nets $inst]
+}
+
+proc clock_ancestry {register} {
+  if {[dict exists $::clock_nets_of $register]} {
+    return [dict get $::clock_nets_of $register]
+  }
+  return {}
+}
+puts "eco2: clock paths of [dict size $clock_nets_of] registers and clock gates traced"
+
 # ===============================================================
 # Options of each cell
 # ===============================================================
@@ -653,33 +700,6 @@ proc path_changes {pin delay} {
   return [dict keys $found]
 }
 
-# Nets of the clock path of a register, from its clock pin to the port
-proc clock_ancestry {register} {
-  set nets {}
-  set term [[$::block findInst $register] findITerm CLK]
-  if {$term eq "NULL"} {
-    return {}
-  }
-  set net [$term getNet]
-  while {$net ne "NULL" && [llength $nets] < 64} {
-    lappend nets [$net getName]
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![dict exists $::clock_cells [$driver getName]]} break
-    set next "NULL"
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set next [$input getNet]
-      }
-    }
-    set net $next
-  }
-  return $nets
-}
 
 # Pins over a slew, capacitance or fanout limit, with the case analysis
 # of scan lifted as in the flow; each changed driver of their nets steps

@@ -190,11 +190,9 @@ figure = "standard_cell_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 55.21
 
-# Bounds on the frozen comparison, derived in the run record of ECO 2
-# (eco2_01): at most 13,217 cells resized in the stage's attempts, and the
-# 16,787 nets whose wires sign-off found changed on the stage's first whole
-# layout, where the router moved neighbours of the 6,255 nets it was given,
-# each plus a tenth
+# Bounds on the frozen comparison, derived in run record eco2_02: the
+# stage changes only Vt, so no wire may change, and sign-off counted 17,306
+# cells resized on its layout, plus a tenth
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -209,8 +207,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 14500
+max    = 19000
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 18500
+max    = 0

@@ -15,7 +15,9 @@ mW), on the workload's full-load window at TT. Three attempts, each a
 different method, were run and none reached it. This record gives where the
 power is, the rules of the stage, each attempt and what limits the result.
 The figures of the committed stage are those of commit 0e9bbf7, whose run
-came from a clean clone (section 5).
+came from a clean clone (section 5). That stage broke the insertion cap and
+release 1.1's worst slacks; run record eco2_02 gives the causes and the
+stage that replaced it, which swaps Vt only.
 
 2. Where the power is
 =====================

@@ -41,3 +41,9 @@ signoff_05,2026-12-26,8ba4abe,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN
 eco2_01,2026-12-26,0e9bbf7,ECO 2 route,8.7,0,,0,,,,"make eco2 in the clean clone brought to 0e9bbf7, 32 min: 12,104 cells resized (496 clock leaves), none added, removed or moved, 6,255 nets given to the router; flow timer at SS: worst 8.72 ps, 51 endpoints within 10 ps and 890 within 25 ps (start 9.08, 85, 785); clock report 354.2 ps insertion at SS, over 350"
 signoff_eco2_01,2026-12-26,e5e7273,sign-off,11.5,0,1.7,0,,,,"whole sign-off of hru_eco2.toml on the stage's layout of e5e7273: 29 passed; goals failed on power (56.19 mW, pending, 58.12 in release 1.1) and nets_rerouted (16,787 over the first bound of 7,500); record had no row; frozen and equiv pass"
 signoff_eco2_02,2026-12-26,0e9bbf7,sign-off,8.7,0,1.9,0,,,,"whole sign-off of hru_eco2.toml with --record on the stage's layout of 0e9bbf7 from the clean clone: SIGNOFF OPEN, 29 passed, open only the power goal (56.28 mW against 55.21; release 1.1 58.12); frozen passes with 12,104 resized, 0 added, removed or moved, 16,793 nets rerouted; hold +1.9 FF, +9.0 TT, +9.0 SS; own checks pass but the clock report (354.2 ps insertion at SS over 350); idle 1.712 mW TT, 2.639 mW SS (1.1: 1.753, 2.823)"
+eco2_02a,2026-12-26,14246b0+,ECO 2 route,-8.75,,2.21,,421,,,"uncommitted stage, sizes of one run of the rounds (12,308 resized, 6,208 nets to route): every other net held as special wires while routing; held as they stand, clknet_0_clk rose from 20.6 to 29.8 fF and 17,499 registers passed the insertion cap (384.7 ps); with the root nets widened, 421 violations and detours into SRAM pins (wd_in[104] +152.5 to -7.4 ps); three rounds sent 918, 2,232 and 1,960 cells back; stopped"
+eco2_02b,2026-12-26,14246b0+,ECO 2 route,-6.13,,1.70,,417,,,"as eco2_02a, with the global router told only of the cells whose pins moved (6,208 nets, against 23,612) and the other nets held after global routing: 417 violations and the same SRAM detours; stopped after the first route"
+eco2_02c,2026-12-26,14246b0+,ECO 2 route,4.89,,2.24,,0,,,"as eco2_02b with no net held: first route +11.89 ps, 41 endpoint checks below their floor, 84 registers over the cap; rerouting the 184 cells sent back moved other wires (worst +4.89 ps, 113 registers over the cap, 21 unexplained); six rounds sent 184 to 1,145 cells back each and 87 checks still missed; stopped"
+eco2_02d,2026-12-26,14246b0+,ECO 2 route,4.43,,-1.29,,196,,,"as eco2_02b with only the worst paths of endpoints below a floor (1,780 nets) and the clock network held (2,907 in all): 196 violations, three rounds sent 506, 1,440 and 1,756 cells back; stopped"
+eco2_02,2026-12-26,a7b6865,ECO 2 route,9.08,0,,0,,,,"the stage by hand in the working tree with make's inputs (20 min, 8 threads) and through make eco2 in the clean clone of signoff_06, the same final.def (MD5 63dd7596): 17,162 cells to their RVT twins at their own size (407 clock leaves), none added, removed or moved, no net routed again; flow timer at SS: worst 9.08 ps, 55 endpoints within 10 ps and 1,063 within 25 ps (start 9.08, 85, 785); no endpoint check below its floor, insertion 344.6 ps at SS; 33 rounds"
+signoff_06,2026-12-27,a7b6865,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN_JOBS=8 SIGNOFF_FLAGS=--record from a clean clone with the locked folder beside it, exit 0 after 7,639 s: SIGNOFF PASS hru (29 passed), SIGNOFF PASS hru_eco (30 passed), SIGNOFF OPEN hru_eco2 (29 passed, open only the power goal: 57.64 mW against 55.21); every own check passes on all three layouts; final.def bcbb7389, a379de38 and 63dd7596; ECO 2 layout +9.117 ps setup at SS and +3.399 ps hold at FF (release 1.1 +9.115, +3.399), insertion 344.6 ps at SS, no net rerouted, 17,162 cells resized"

@@ -5,19 +5,19 @@ hru,bench_idle_end_ns,7623.82
 hru,bench_idle_start_ns,5523.82
 hru,bench_latency_cycles,36
 hru,bench_pixels_per_cycle,1.9964
-hru,cell_area_um2,15586.9
+hru,cell_area_um2,15824.7
 hru,core_area_um2,66755
 hru,die_area_um2,67882.8
 hru,excepted_endpoints,528
 hru,exceptions,14
-hru,hold_slack_ns,0.000633
+hru,hold_slack_ns,0.003578
 hru,max_delays_ns,3.209
 hru,period_ns,0.709
-hru,power_mw,108.715
-hru,setup_slack_ns,0.015201
-hru,synth_cells,92925
-hru,timed_endpoints,81711
-hru,wire_length_um,837939
+hru,power_mw,109.857
+hru,setup_slack_ns,0.015552
+hru,synth_cells,93172
+hru,timed_endpoints,81767
+hru,wire_length_um,843982
 hru_eco,bench_full_end_ns,4300.09
 hru_eco,bench_full_start_ns,1391.77
 hru_eco,bench_idle_end_ns,7623.82
@@ -43,17 +43,17 @@ hru_eco2,bench_idle_end_ns,7623.82
 hru_eco2,bench_idle_start_ns,5523.82
 hru_eco2,bench_latency_cycles,36
 hru_eco2,bench_pixels_per_cycle,1.9964
-hru_eco2,cell_area_um2,15798
+hru_eco2,cell_area_um2,15917.3
 hru_eco2,core_area_um2,66755
 hru_eco2,die_area_um2,67882.8
 hru_eco2,excepted_endpoints,624
 hru_eco2,exceptions,14
-hru_eco2,hold_slack_ns,0.001927
+hru_eco2,hold_slack_ns,0.003399
 hru_eco2,max_delays_ns,3.209
 hru_eco2,period_ns,0.709
-hru_eco2,power_mw,108.429
-hru_eco2,setup_slack_ns,0.008715
-hru_eco2,standard_cell_power_mw,56.2779
+hru_eco2,power_mw,109.796
+hru_eco2,setup_slack_ns,0.009117
+hru_eco2,standard_cell_power_mw,57.6364
 hru_eco2,synth_cells,91914
 hru_eco2,timed_endpoints,82171
-hru_eco2,wire_length_um,859113
+hru_eco2,wire_length_um,856200

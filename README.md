@@ -10,109 +10,72 @@ level, `hru`, on ASAP7 at 1.41 GHz (709 ps at SS), with ten
 
 <img src="doc/hru_layout.png" width="300" alt="Placed cells of hru by unit">
 
-The picture shows release 1.1's layout (`make eco`), with the placed cells
-coloured by unit (input stage orange, line store yellow, window accumulator
-cyan, solver lanes 0 and 1 blue and violet, reconstruction green, control
-and registers red, layout buffers grey), the ten SRAMs, the pins (white) and
-the routing on M4 to M7, without the power straps. A routed picture with the straps is in `runs/`.
+Release 1.1's layout: cells coloured by unit (input orange, line store
+yellow, window cyan, solver lanes blue and violet, reconstruction green,
+control red, layout buffers grey), the SRAMs, the pins and M4 to M7.
 
-## Status
+## Releases
 
 | Release | Commit | Built by | Sign-off |
 |---|---|---|---|
-| 1.0 | 6850d4d | `make flow`, from `rtl/` | SIGNOFF PASS hru, 29 passed (runs/release_1_0) |
-| 1.1 | 913ab28 | `make eco`, ECO 1 on 1.0's routed layout | SIGNOFF PASS hru_eco, 30 passed (runs/release_1_1) |
-| 1.2 | not made | `make eco2`, ECO 2 on 1.1's routed layout | SIGNOFF OPEN hru_eco2, 29 passed, power goal open (runs/eco2_01) |
+| 1.0 | 6850d4d | `make flow`: synthesis, floorplan, placement, clock tree, routing | SIGNOFF PASS hru |
+| 1.1 | 913ab28 | `make eco`: ECO 1, the `RECOVERED` register, on 1.0's routed layout, with clock-path transitions bounded to 100 ps | SIGNOFF PASS hru_eco |
+| 1.2 | not made | `make eco2`: ECO 2, power recovery by Vt swaps on 1.1's routed layout | SIGNOFF OPEN hru_eco2: the power goal alone |
 
-**Release 1.0** is the layout that `make flow` builds from the RTL. Its
-known weakness is the clock-tree slew at the SRAM clock gates, up to 122.6
-ps at SS, where no constraint bounded clock-path transitions
-(runs/clock_slew_01).
-
-**Release 1.1** adds the read-only register `RECOVERED` (Leopon-HRU ECO 1:
-Recovered-Pixel Count) as a functional ECO on release 1.0's routed layout
-and bounds clock-path transitions to 100 ps (runs/eco_01). `make eco`
-patches a copy of the sources with `eco/*.patch`, synthesizes it and runs
-`flow/eco.tcl`. Its configuration is `signoff/hru_eco.toml`.
-
-**ECO 2** (`flow/eco2.tcl`, `signoff/hru_eco2.toml`) resizes cells of
-release 1.1's routed layout for power, with no cell added, removed or
-moved. Its goal is 55.21 mW of standard-cell power at full load, 5% below
-release 1.1's 58.12 mW. Three attempts reached at best 56.19 mW in
-sign-off (-3.3%), on the stage's layout of commit e5e7273, and the
-committed stage's layout reads 56.28 mW (run signoff_eco2_02). Sizing
-could give about 3.9 mW with timing not held, and three quarters of the LVT
-logic lies on paths within 75 ps of a miss at SS, where RVT, about a
-quarter slower, fits on few cells (runs/eco2_01). The goal stands in
-`signoff/pending`, and release 1.2 is not made. The stage's layout at the
-current commit also misses the 350 ps insertion cap at SS (354.2 ps in the
-project's clock report), since the stage reads that arrival only for the
-latest registers of the leaves that it resizes.
-
-Releases 1.0 and 1.1 were signed off again from a clean clone of commit
-8ba4abe, with the locked files compared: SIGNOFF PASS hru (30 passed) and
-SIGNOFF PASS hru_eco (31 passed), every own check passing and both
-final.def files equal to their release runs' (run signoff_05).
-
-The own checks read a layout through a loader that now matches sign-off's
-timing within 1.4 ps at every stage's worst endpoint, and release 1.0's
-checks are run with the flow's extraction again (runs/loader_01).
-
-Open: release 1.1's worst setup path is in s02 at +9.1 ps, from the s01
-pixel registers that the new compares tap; the clock-path limit is checked
-by the project's clock report alone, since OpenSTA judges no pin against
-it (runs/views_02); the mutant survivors of the stripe controller's reset
-values and of the clock-gate enables (runs/mutants_01); SRAM timing and
-power rest on the macro's typical-only view.
+The verdicts are those of `make signoff` in a clean clone of commit
+a7b6865 with the locked files beside it (run signoff_06 of
+`runs/runs.csv`, record `runs/eco2_02`), which rebuilt every layout:
+release 1.0's and 1.1's final.def equal their release runs' (MD5 bcbb7389
+and a379de38), and every own check passed on all three layouts. Release
+1.2 is not made: ECO 2's layout holds every target of the specification
+but misses its own power goal, which stands in `signoff/pending`.
 
 ## Targets and measured figures
 
-The figures below come from the release runs of both releases in one clean
-checkout of commit 913ab28 (runs/release_1_1; release 1.0's own record is
-runs/release_1_0) and from the project's own checks on the same layouts,
-with the stage balance of both read again through the corrected loader
-(runs/loader_01).
+Figures from run signoff_06: sign-off and the project's own checks on
+release 1.1's layout and on ECO 2's, both rebuilt in that run.
 
-| Target | Limit | Release 1.1 (ECO layout) | Release 1.0 | Measured by |
+| Target | Limit | Release 1.1 | ECO 2 layout | Measured by |
 |---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 21 ps | 709 ps | +9.1 ps slack | +15.6 ps | sign-off slack |
-| Hold at SS, TT and FF, 8 ps | no miss | +14.3 SS, +9.3 TT, +3.4 FF ps | +11.7, +8.8, +3.6 ps | sign-off slack |
-| APB 100 MHz; scan shift 200 MHz | no miss | +1,313.6 ps setup in shift at SS | +1,589.1 ps | sign-off slack |
-| Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean arrival | met | met | sign-off sdc, slack |
-| Port register skew | 30 ps | 16.8 ps | 16.4 ps | sign-off clocks |
-| SRAM clock pins against the register mean | 30 ps | 14.8 (SS), 11.8 (TT), 9.4 (FF) ps | +24.4, +14.9, -11.2 ps | make clock-report |
-| Clock-path transition, from release 1.1 | 100 ps at every pin | 85.0 / 72.0 / 67.8 ps (SS / TT / FF) | 122.6 ps at SS, no limit set | make clock-report |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 709 ps | +9.1 ps slack (SS), +123.4 (TT), +173.1 (FF) | +9.1, +119.9, +170.8 ps | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | no miss | +14.3, +9.3, +3.4 ps | +14.4, +9.3, +3.4 ps | sign-off slack |
+| APB 100 MHz; scan shift 200 MHz | no miss | +1,313.6 ps setup in shift at SS | +1,312.9 ps | sign-off slack |
+| Pixel ports 320 ps in, 285 ps out; APB 5 ns | from the mean register arrival | met | met | sign-off sdc, slack |
+| Port register skew | 30 ps | 16.8 ps | 16.9 ps | sign-off clocks |
+| Clock insertion at the registers, SS | 350 ps | 344.6 ps | 344.6 ps | make clock-report |
+| SRAM clock pins against the register mean | 30 ps | 14.8 (SS), 11.8 (TT), 9.4 (FF) ps | 9.7, 8.7, 7.5 ps | make clock-report |
+| Clock-path transition | 100 ps at every pin | 85.0, 72.0, 67.8 ps (SS, TT, FF) | 85.0, 72.0, 67.8 ps | make clock-report |
 | Latency, every pixel | at most 36 cycles | 36 cycles | 36 cycles | bench (workload) |
 | Throughput at W = 1024 | at least 1.986 pixels a cycle | 1.9964 | 1.9964 | bench (workload) |
-| Outline | height 1.25 x width, 62% start, die at most 67,900 um2 | core 231.066 x 288.900 um, die 67,883 um2 | the same | floorplan check, sign-off goals |
+| Outline | height 1.25 x width, 62% start, die at most 67,900 um2 | core 231.066 x 288.900 um, die 67,883 um2 | the same | floorplan check, sign-off |
 | Routing layers | signals M1-M7, power M8-M9 | met | met | sign-off routing, floorplan check |
-| Static IR drop, 3 mW a macro | 2.5% a rail | 1.35% (9.5 mV), worst rail | 1.40% VSS (9.8 mV) | sign-off ir |
-| SLVT share | at most 28% of cells | 5.50% | 5.49% | make vt-share |
-| Idle standard-cell power | at most 15% of full load | 3.02% at TT | 2.64% | make idle-power |
-| Stage balance | within 70 ps of the worst stage | 63.1 ps (s07), run loader_01 | 56.5 ps, run loader_01 | make stage-slack |
-| Fanout of advance and mode registers | at most 32 loads | 25 (advance), 20 (mode) | 25, 20 | make fanout |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | the same | sign-off drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 99.8% / 99.3% | 100% / 100% | sign-off coverage |
-| Size | about 85,000 cells | 91,914 synthesized, 100,175 placed | 93,172, 99,458 | sign-off size, placement |
-| Power, workload at TT | (figure) | 110.3 mW, SRAMs 52.2 mW (estimate) | 109.9 mW | sign-off power |
-| ECO change against release 1.0 | goals of the ECO's configuration | 809 cells added, 92 removed, 8 moved, 8 resized, 2,081 nets rerouted | -- | sign-off frozen, goals |
+| Static IR drop, 3 mW a macro | 2.5% a rail | 1.35% (9.5 mV) | 1.35% (9.4 mV) | sign-off ir |
+| SLVT share | at most 28% of cells | 5.50% | 4.88% | make vt-share |
+| Idle standard-cell power | at most 15% of full load | 3.02% at TT | 2.97% at TT | make idle-power |
+| Stage balance | within 70 ps of the worst stage | 63.1 ps | 22.7 ps | make stage-slack |
+| Fanout of advance and mode registers | at most 32 loads | 25, 20 | 25, 20 | make fanout |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | 0 judged markers, LVS clean | sign-off drc, lvs |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | the same bench | sign-off mutants |
+| Coverage | 90% lines and branches | 99.8%, 99.3% | the same bench | sign-off coverage |
+| Size | about 85,000 cells | 91,914 synthesized, 100,175 placed | the same cells | sign-off size, placement |
+| Power, workload at TT | (figure) | 110.3 mW, 52.2 in the SRAMs, 58.12 in standard cells | 109.8 mW, 52.2 in the SRAMs, 57.64 in standard cells | sign-off power |
+| ECO 2 standard-cell power | at most 55.21 mW (ECO 2's goal) | 58.12 mW | 57.64 mW (open) | sign-off goals |
+| ECO change | goals of each ECO's configuration | against 1.0: 809 cells added, 92 removed, 8 moved, 8 resized, 2,081 nets rerouted | against 1.1: 17,162 cells to RVT at their size, none added, removed or moved, no net rerouted | sign-off frozen, goals |
 
-The per-stage slack table is `doc/stage_table.rst`, generated from release
-1.1's ECO layout by `make stage-table` with the variables of `make
-eco-stage-table` (run loader_01).
+## Open
 
-## Documents
-
-| Document | Content |
-|---|---|
-| `doc/specification.rst` | The plan: formats, pipeline, stripe geometry, clocking, floorplan, power, sign-off targets |
-| `doc/interface.rst` | Ports, registers, commit and status handshakes, resets |
-| `doc/integration.rst` | Clocks, resets, sideband, pins, feed points, hand-off views |
-| `doc/eco.rst` | ECO 1 (release 1.1): the count, its RTL, the layout stage and its sign-off |
-| `doc/design_review.rst` | Review findings, their fixes and the tests or runs that cover them |
-| `doc/stage_table.rst` | Worst setup and hold slack of every pipeline stage (generated) |
-| `runs/` | Run table (`runs.csv`) and a record of each run that decided something |
+* ECO 2's power goal, 55.21 mW of standard-cell power at full load (5%
+  below release 1.1), is missed: its layout reads 57.64 mW. The stage swaps
+  cells to RVT at their own size only, since rerouting smaller sizes broke
+  the insertion cap and release 1.1's worst slacks (runs/eco2_02), and most
+  of the power lies in flop clock pins and net switching (runs/eco2_01).
+* Release 1.1's worst setup path is in s02 at +9.1 ps, from the s01 pixel
+  registers that ECO 1's compares tap.
+* The clock-path transition limit is judged by the project's clock report
+  alone, since OpenSTA judges no pin against it (runs/views_02).
+* Mutant survivors of the stripe controller's reset values and of the
+  clock-gate enables (runs/mutants_01).
+* SRAM timing and power rest on the macro's typical-only view.
 
 ## Building and testing
 
@@ -121,36 +84,33 @@ The test command, which CI runs from a clean checkout, is
     bash .ci/run
 
 It calls `make ci`: the bench, mutants and coverage through the sign-off
-command, synthesis, the layout flow at full size to GDS, equivalence of the
-flow's last netlist with the RTL, the early sign-off check on the placed
-layout, the layout checks of the sign-off command on the routed layout, the
-floorplan and scan check, and the reset and scan simulations. It ends with
-a line `N passed, N failed`.
+command, synthesis, the layout flow to GDS, equivalence of the flow's last
+netlist with the RTL, the early and layout checks of the sign-off command,
+the floorplan and scan check, the reset and scan simulations, and ECO 1's
+bench and proofs. It ends with a line `N passed, N failed`.
 
-CI runs independent steps side by side, four at a time, and took 27.7
-minutes on a clean clone of commit aa800c7, 16 steps passed (row ci_02 of
-the run table; runs/ci_01 gives the method).
+`make signoff` builds every layout from the RTL and runs the sign-off
+command and the project's own checks on each (`SIGNOFF_FLAGS=--release`
+for release runs). Other targets: `make flow`, `make views`, `make eco`,
+`make eco-views`, `make eco2`, `make eco2-views`, `make stage-table` and
+`make checks-test` (each own check seen to fail on a bad input). `build/`
+holds every generated file and may be a link to a cache folder.
 
-CI also runs the ECO's bench on the patched copy and its two proofs.
+## Documents
 
-Other targets: `make synth`, `make flow` (floorplan to GDS of release 1.0;
-stages restart from the one whose inputs changed), `make views` (the
-hand-off views), `make eco` and `make eco-views` (release 1.1's layout and
-views), `make eco2` and `make eco2-views` (ECO 2's layout and views),
-`make signoff` (the whole sign-off of the three layouts and the project's
-own checks on each; `SIGNOFF_FLAGS=--release` gives the release runs),
-`make stage-table`, `make checks-test` (the own checks, each seen to fail
-on a bad input).
-
-`build/` holds every generated file. It may be a link to a cache folder;
-without one, `.ci/run` makes a plain folder.
+`doc/` holds the specification, the interface specification, the
+integration notes, ECO 1's plan, the design review and the per-stage slack
+table. `runs/` holds the run table (`runs.csv`), the sign-off figures
+(`signoff.csv`) and a record of each run that decided something: the
+releases (`release_1_0`, `release_1_1`), ECO 1 (`eco_01`) and ECO 2
+(`eco2_01`, `eco2_02`).
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its
-configurations are `signoff/hru.toml`, `signoff/hru_eco.toml` for release
-1.1 and `signoff/hru_eco2.toml` for ECO 2, with the locked limits in
-`signoff/hru.limits.toml`), OpenROAD for the routed layout's extraction and
-the pictures, KLayout for the GDS merge, Verilator, Python 3 and GNU make. Synthesis, place and route,
-simulation and equivalence tools are named only in `tools/`, whose
-`README.rst` gives their versions and which tool runs each step.
+The project needs the installed sign-off command `signoff` (configurations
+`signoff/hru.toml`, `signoff/hru_eco.toml` and `signoff/hru_eco2.toml`,
+with the locked limits in `signoff/hru.limits.toml`), OpenROAD for the
+extraction and pictures, KLayout for the GDS merge, Verilator, Python 3 and
+GNU make. Synthesis, place and route, simulation and equivalence tools are
+named only in `tools/`, whose `README.rst` gives their versions and which
+tool runs each step.

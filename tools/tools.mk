@@ -172,9 +172,11 @@ CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
                  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 BENCH_DEFINES ?=
+# Plusargs of the workload run, such as the 1.5 GHz grade's clock period
+POWER_PLUSARGS ?=
 POWER_SIM    = $(SIM) sim $(POWER_DIR)/netlist_sim.v $(CELL_MODELS) tb/fakeram7_256x256.sv tests/unit/icg_cell.sv \
                $(BENCH_FILES) $(addprefix -I ,$(BENCH_INC)) $(BENCH_DEFINES) --top $(BENCH_TOP) --seed 1 -nospecify \
-               --threads 4 +test=workload
+               --threads 4 +test=workload $(POWER_PLUSARGS)
 
 # The kit models its RVT cells only, and LVT and SLVT twins share their
 # function, so the copy names the RVT cell. The clock gate keeps its LVT

@@ -22,6 +22,7 @@ all: synth
 include tools/tools.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/grade.mk
 include tests/formal/formal.mk
 
 PLACED_DEF  ?=
@@ -62,6 +63,11 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,coverage -j $(SIGNOFF_JOBS) --out build/signoff/hru.coverage
 
+# The lock check of the 1.5 GHz grade's configuration: its locked limits
+# and every other locked file as they were handed over
+grade-lock:
+	signoff run $(GRADE_CONFIG) --only lock --out build/signoff/hru_1500.lock
+
 # The sign-off command's layout checks on the flow's routed layout: no
 # unconstrained endpoint or unmatched constraint, legal macros, a connected
 # grid, every net routed without violation, and no slack or electrical miss
@@ -80,7 +86,7 @@ OWN_CHECKS := floorplan-check reset-sim scan-sim
 -include scripts/checks.mk
 
 CI_STEPS := mutants coverage synth flow equiv early layout-check floorplan-check reset-sim reset-sim-test scan-sim scan-sim-test \
-            eco-src eco-bench eco-formal eco-formal-test
+            eco-src eco-bench eco-formal eco-formal-test grade-lock
 CI_DIR   := build/ci
 CI_JOBS  ?= 4
 
@@ -118,8 +124,11 @@ $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(ad
 # (release 1.1): the patched copy, its synthesis, the ECO stage on release
 # 1.0's routed layout, its views, the command on its own configuration and
 # the same checks on its layout. ECO 2: the sizing stage on release 1.1's
-# routed layout, then the same steps. An own check that fails is open only while
-# signoff/pending lists its name; otherwise the target fails.
+# routed layout, then the same steps. The 1.5 GHz grade (release 1.3): the
+# Vt stage on release 1.1's routed layout at 666 ps, its views, the command
+# on its own configuration and the same checks at its period. An own check
+# that fails is open only while signoff/pending lists its name; otherwise
+# the target fails.
 # SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
@@ -146,11 +155,15 @@ signoff-eco: eco eco-views
 signoff-eco2: eco2 eco2-views
 	$(call signoff_run,$(ECO2_CONFIG),$(ECO2_OWN_CHECKS))
 
+signoff-grade: grade grade-views
+	$(call signoff_run,$(GRADE_CONFIG),$(GRADE_OWN_CHECKS))
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 clean:
@@ -158,4 +171,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth sim bench mutants coverage layout-check early ci check signoff signoff-release signoff-eco signoff-eco2 clean flow floorplan-check FORCE
+.PHONY: all synth sim bench mutants coverage grade-lock layout-check early ci check signoff signoff-release signoff-eco signoff-eco2 signoff-grade clean flow floorplan-check FORCE

@@ -181,7 +181,12 @@ if {$step in {slow fast}} {
 define_corners slow fast
 read_corner slow
 read_corner fast
-set source_sdc constraints/hru_$step.sdc
+# The 1.5 GHz grade names its own functional constraints (VIEWS_FUNC_SDC).
+if {$step eq "func" && [info exists ::env(VIEWS_FUNC_SDC)]} {
+  set source_sdc $::env(VIEWS_FUNC_SDC)
+} else {
+  set source_sdc constraints/hru_$step.sdc
+}
 read_sdc $source_sdc
 set extra_sdc [expr {[info exists ::env(VIEWS_EXTRA_SDC)] ? $::env(VIEWS_EXTRA_SDC) : ""}]
 foreach sdc $extra_sdc {

@@ -45,12 +45,16 @@ stage-slack:
 # The stage table of the documents: setup at SS and hold at FF, each corner
 # in a session of its own, from the layout that CHECK_DB names.
 STAGE_LAYOUT ?= the routed layout of commit $(shell git rev-parse --short HEAD)
+STAGE_DOC    ?= doc/stage_table.rst
+STAGE_TITLE  ?= Leopon-HRU Per-Stage Slack Table
+STAGE_PERIOD ?= 709
+export STAGE_PERIOD
 
 stage-table:
 	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) CHECK_CORNERS=SS STAGE_CHECK=setup STAGE_TABLE=$(CHECK_DIR)/stage_setup.txt STAGE_LIST=$(CHECK_DIR)/stage_setup.tsv,stage-table-setup)
 	$(call run_check,scripts/stage_slack.tcl,CHECK_DB=$(CHECK_DB) CHECK_CORNERS=FF STAGE_CHECK=hold STAGE_TABLE=$(CHECK_DIR)/stage_hold.txt STAGE_LIST=$(CHECK_DIR)/stage_hold.tsv,stage-table-hold)
 	python3 scripts/stage_table.py --setup $(CHECK_DIR)/stage_setup.tsv --hold $(CHECK_DIR)/stage_hold.tsv \
-	    --layout "$(STAGE_LAYOUT)" --output doc/stage_table.rst
+	    --layout "$(STAGE_LAYOUT)" --output $(STAGE_DOC) --title "$(STAGE_TITLE)" --period $(STAGE_PERIOD)
 
 fanout:
 	$(call run_check,scripts/fanout.tcl,CHECK_DB=$(CHECK_DB),fanout)
@@ -99,7 +103,9 @@ CLOCK_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),cl
 # Constraint files read after each mode's own, such as those of an ECO
 CLOCK_EXTRA_SDC ?=
 
-clock_env = CHECK_DB=$(CHECK_DB) CHECK_SDC="constraints/hru_$(1).sdc $(CLOCK_EXTRA_SDC)" CHECK_MODE=$(1) CHECK_CORNERS=$(2)
+# The mode's own constraints, unless CLOCK_SDC_<mode> names others, such
+# as the 1.5 GHz grade's
+clock_env = CHECK_DB=$(CHECK_DB) CHECK_SDC="$(or $(CLOCK_SDC_$(1)),constraints/hru_$(1).sdc) $(CLOCK_EXTRA_SDC)" CHECK_MODE=$(1) CHECK_CORNERS=$(2)
 
 clock-report-%:
 	$(call run_check,scripts/clock_report.tcl,$(call clock_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))),clock-report-$*)

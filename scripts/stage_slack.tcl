@@ -20,8 +20,11 @@ set balance_ps 70.0
 set first_stage 2
 set last_stage 35
 
-if {[get_property [get_clocks clk] period] != 709.0} {
-  check_fail stage-slack "clk period reads [get_property [get_clocks clk] period], not 709 ps"
+# The core period of the configuration checked: 709 ps, or 666 ps for the
+# 1.5 GHz grade (STAGE_PERIOD)
+set period [expr {[info exists ::env(STAGE_PERIOD)] ? double($::env(STAGE_PERIOD)) : 709.0}]
+if {[get_property [get_clocks clk] period] != $period} {
+  check_fail stage-slack "clk period reads [get_property [get_clocks clk] period], not [format %.0f $period] ps"
 }
 
 # ===============================================================
@@ -40,7 +43,14 @@ set unconstrained 0
 set count {}
 set worst {}
 set open {}
-foreach pin [all_registers -data_pins] {
+# Clock-gate enables are latch inputs, which the register data pins leave
+# out, so they are added by cell.
+set endpoint_pins [all_registers -data_pins]
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  lappend endpoint_pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == ENA"]
+}
+
+foreach pin $endpoint_pins {
   set instance [get_property $pin instance]
   set name [get_full_name $instance]
   set port [get_property $pin name]
@@ -49,7 +59,18 @@ foreach pin [all_registers -data_pins] {
   if {$cell eq $sram_master} {
     set group "SRAM pins"
   } elseif {[string match ICG* $cell]} {
-    set group "clock gate enables"
+    # Gate enables by class: the root and free-running gates at the top of
+    # the tree, the gates of the SRAM slots and reads, the output skid
+    # buffer's gates, and the stage and control gates of the pipeline
+    if {[regexp {^u_(root|free)_gate[0-9]*\.} $name]} {
+      set group "gate enables, root"
+    } elseif {[regexp {u_skid[0-9]_gate\.} $name]} {
+      set group "gate enables, skid"
+    } elseif {[regexp {u_gate_read\.|u_slot[0-9]_(hi|lo)\.u_gate\.} $name]} {
+      set group "gate enables, SRAM"
+    } else {
+      set group "gate enables, stage"
+    }
   } elseif {$port ne "D"} {
     continue
   } elseif {[dict exists $apb_pins [get_full_name $pin]]} {

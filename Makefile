@@ -132,11 +132,14 @@ $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(ad
 # SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
+# Flags for one configuration alone, such as --release for the grade in a
+# run whose other configurations are not released
+GRADE_SIGNOFF_FLAGS ?=
 
 # Runs the command on a configuration, then each own check.
 define signoff_run
 	@status=0; \
-	signoff run $(1) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(1) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) $(3) || status=1; \
 	for check in $(2); do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \
@@ -156,7 +159,7 @@ signoff-eco2: eco2 eco2-views
 	$(call signoff_run,$(ECO2_CONFIG),$(ECO2_OWN_CHECKS))
 
 signoff-grade: grade grade-views
-	$(call signoff_run,$(GRADE_CONFIG),$(GRADE_OWN_CHECKS))
+	$(call signoff_run,$(GRADE_CONFIG),$(GRADE_OWN_CHECKS),$(GRADE_SIGNOFF_FLAGS))
 
 signoff:
 	@status=0; \

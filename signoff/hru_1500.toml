@@ -152,12 +152,13 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # ===============================================================
 
 # Power is taken over the sustained stripe of the workload run, which the
-# testbench marks. The feed points are those of the integration notes,
+# testbench marks, with the bench's clock at the grade's period so that
+# the power is that at 1.5 GHz. The feed points are those of the integration notes,
 # section 5, on the M9 straps of the fixed outline (core 231.066 x
 # 288.900 um, die 233.226 x 291.060 um), in die coordinates. They are
 # generated from the routed layout into the included feed-point file.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.666"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 

@@ -15,6 +15,8 @@ the stage moves and constant registers in the RTL, and the bench's SRAM
 model) were reviewed in the same way and gave B1 to B9. The plan of ECO 1,
 which adds ``RECOVERED`` in release 1.1 (Leopon-HRU ECO 1: Recovered-Pixel
 Count), was reviewed in the same way before its RTL patch and gave E1 to E8.
+The plan of the 1.5 GHz grade and its limits were reviewed in the same way
+against release 1.1's figures and gave S1 to S3.
 
 The table below gives each finding's failing case, its severity, the fix and
 the test or run that covers it. Tests are runs of the top-level testbench,
@@ -425,6 +427,50 @@ The findings of the review of ECO 1 are listed below in the same form.
        and the repair is held to the SRAM clock pin arrival of that
        section.
      - clock-report in every corner and mode on the ECO layout
+
+The findings of the review of the 1.5 GHz grade (release 1.3, section 10)
+are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stage table has no row for a clock-gate enable, though sign-off
+       times them. The ``out_ready`` path into the skid buffer's gate
+       enable had +34.9 ps at 709 ps (run record release_1_0), so about -8 ps at
+       666 ps, and a gate's clock is early by its leaf's delay.
+     - serious
+     - The grade's stage table has a row for each class of gate enable
+       (root, stage, SRAM and skid gates), made by
+       ``make grade-stage-table``, and the repair counts them.
+     - Release 1.1 timed at 666 ps (run record grade_01: root gate -8.1 ps,
+       skid gates -8.4 ps), then sign-off timing of ``hru_1500`` on the
+       grade's layout (run record release_1_3), and the gate enable rows of
+       Leopon-HRU Per-Stage Slack Table, 1.5 GHz Grade
+   * - S2
+     - Release 1.2 is already the number of ECO 2, so a grade released as
+       1.2 would give two layouts one name.
+     - minor
+     - The grade is release 1.3, and ECO 2 keeps 1.2 as not made.
+     - documents and the README's release table
+   * - S3
+     - The functional constraints bound ``rst_n``, ``presetn`` and the
+       crossings at 709 ps, one core period of release 1.1, which is the
+       crossings' written reason. At 666 ps the reason is false, and a
+       crossing can land one ``clk`` edge later than the counts of the
+       Leopon-HRU Interface Specification.
+     - minor
+     - ``constraints/hru_1500_func.sdc`` sets the reset inputs' delay bound
+       and the crossing bound at 666 ps, one period of the grade
+       (section 10.1).
+     - run record release_1_3 (sign-off ``sdc`` and ``slack`` of
+       ``hru_1500``)
 
 The reset and scan cases that the requirements list are covered by the
 tests below. Bench runs are runs of the top-level testbench in the sign-off

@@ -25,6 +25,9 @@ The documents of the block are listed below in reading order.
    * - Leopon-HRU Per-Stage Slack Table
      - Worst setup and hold slack of every pipeline stage on the signed-off
        layout, generated from it.
+   * - Leopon-HRU Per-Stage Slack Table, 1.5 GHz Grade
+     - The same table on the 1.5 GHz grade's layout at 666 ps, with a row
+       for each class of clock-gate enable.
    * - Leopon-HRU Design Review
      - Faults found in the plan, their fixes and the tests and runs that
        cover them.

@@ -519,3 +519,47 @@ uses. The figures below rest on it and are estimates:
   capacitance;
 * the SRAM power in section 10 and in the static drop of section 5.
 
+12. 1.5 GHz grade
+=================
+
+Release 1.3 is the block at 666 ps (1.50 GHz) at SS, with the function of
+release 1.1 (Leopon-HRU Highlight Recovery Unit specification, section 10).
+It is made on release 1.1's routed layout by giving cells off the clock
+network faster Vt twins of the same size, so no cell, pin, wire or supply
+shape moves. The outline, pins, macro placement, power grid and feed points
+are those of sections 1, 4 and 5, and the grade drops into release 1.1's
+place in the SoC floorplan.
+
+``make grade-views`` builds the views of release 1.3 into
+``build/grade/views/`` with the script and file names of section 7.1. The
+Liberty views at SS and FF and the ``func`` SDC copy are made with the
+grade's functional constraints, so they are timed at 666 ps, and the SPEF is
+the grade's layout extracted as sign-off extracts.
+
+The top's budgets for the grade are compared with release 1.1's below.
+
+==========================================  ================  ================
+Item                                        Release 1.1       Release 1.3
+==========================================  ================  ================
+``clk`` period                              709 ps            666 ps
+Pixel inputs from the mean arrival          320 ps at most    320 ps at most
+Pixel outputs valid from the mean arrival   403 ps at most    360 ps at most
+SRAM power taken for the static drop        3.0 mW a macro    3.2 mW a macro
+==========================================  ================  ================
+
+The rest of section 8 is unchanged, and the 45.4 ns minimum of ``rst_n``
+(section 2) also covers its 64 ``clk`` cycles at 666 ps.
+
+The grade keeps release 1.1's clock buffers, gates and clock wires
+(section 9), while registers that take faster twins change the load on
+their leaves slightly. On the grade's layout sign-off's ``clocks`` check
+reads the mean register arrival of ``clk`` as 326.8 ps at SS, 245.9 ps at
+TT and 200.1 ps at FF, release 1.1's figures to within 0.1 ps (run record
+release_1_3), and the grade's Liberty views state the block's latency.
+
+The top must time its own paths to and from the block's pixel pins again
+at 666 ps, with the grade's Liberty views in place of release 1.1's. Each
+upstream register must reach the block's inputs within 320 ps through its
+driver and wire, and each downstream wire and register setup must fit in
+the 285 ps after the block's 360 ps. The faster cells also change the
+block's hold arcs, so hold at FF is checked again with the grade's FF view.

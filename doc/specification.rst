@@ -1129,3 +1129,97 @@ target that fails on a miss or when it cannot run.
    * - Coverage and mutants
      - the command's bars
      - sign-off ``coverage`` and ``mutants``
+
+10. Speed grade at 1.5 GHz
+==========================
+
+10.1 Grade
+----------
+
+Release 1.3 is a faster grade of the block for a premium part. It has the
+function of release 1.1 and closes it at 666 ps (1.50 GHz) at SS, 0.63 V,
+100 C, with the margins of section 6.2: 5% on-chip variation, 21 ps of setup
+uncertainty and 8 ps of hold uncertainty. Hold is closed at SS, TT and FF.
+The number 1.2 stays with ECO 2, which is not made. The grade has its own
+sign-off configuration, ``hru_1500``, and is built by ``make grade``, its
+views by ``make grade-views`` and its sign-off by ``make signoff-grade``.
+
+The figures that follow from the period are compared with release 1.1's
+below.
+
+==========================================  ================  ================
+Figure                                      Release 1.1       Release 1.3
+==========================================  ================  ================
+Core clock period at SS                     709 ps            666 ps
+Input window inside the block               368 ps            325 ps
+Output window inside the block              403 ps            360 ps
+Root gate enable path at the 350 ps cap     320 ps            277 ps
+Reset input and crossing bounds             709 ps            666 ps
+Port register skew                          30 ps at most     30 ps at most
+SRAM power added for the static drop        3.0 mW a macro    3.2 mW a macro
+SLVT cells                                  28% at most       28% at most
+Idle standard-cell power, of full load      15% at most       15% at most
+Throughput at 1.986 pixels a cycle          2.8 Gpixel/s      3.0 Gpixel/s
+Latency                                     36 cycles         36 cycles
+==========================================  ================  ================
+
+The period is the longest whole number of picoseconds that reaches
+1.50 GHz. The neighbours keep their budgets of 320 ps in and 285 ps out
+(section 6.6), so the windows inside the block are 666 - 320 - 21 = 325 ps
+and 666 - 285 - 21 = 360 ps, 43 ps less than before on each side. The
+insertion cap of 350 ps at SS stays (section 6.5), and a register that drives
+the root gate's enable has 666 - 21 - 1.05 x 350 = 277.5 ps, taken as 277 ps,
+for clock-to-output, enable logic and gate setup, where the same sum gave
+320 ps at 709 ps.
+
+The functional constraints bound the reset inputs and the crossings between
+``clk`` and ``pclk`` at one core period, now 666 ps. The reason they give is
+that such a path settles within one ``clk`` period, so that the edge counts
+of the Leopon-HRU Interface Specification (sections 4.4, 5 and 6.5) hold. A
+bound left at 709 ps would let a crossing land one ``clk`` edge later than
+those counts.
+
+The port register bar is 5% of the period or 30 ps, whichever is smaller
+(section 6.5). 5% of 666 ps is 33.3 ps, so 30 ps still applies. The 3 mW
+that sign-off adds to each SRAM macro for the static drop (section 8.2) was
+set at 709 ps and scales with the clock to 3 x 709 / 666 = 3.2 mW. The SLVT
+share and the idle power are measured on the grade's layout, with both
+windows of the workload run at 666 ps, so the idle and full-load figures are
+those at 1.5 GHz. Throughput and latency are counted in cycles and keep
+their limits of section 9, so 1.986 pixels a cycle is 3.0 Gpixel/s at
+1.5 GHz and 36 cycles are 24.0 ns. Every other target of section 9 applies
+to the grade unchanged.
+
+10.2 Changes from release 1.1
+-----------------------------
+
+The grade is made on the routed layout of release 1.1 and changes the items
+below:
+
+* the period of ``clk`` in ``func``, 666 ps in place of 709 ps;
+* the Vt of cells off the clock network on paths that fall short at
+  666 ps. Each such cell takes its faster twin at its own size (RVT to LVT,
+  LVT to SLVT), with the same pins and outline, so no cell is added, removed
+  or moved and no wire changes. No hold buffer can be added, so a swap that
+  breaks hold at any corner is not kept;
+* the functional constraints, which the grade has in its own file
+  (``constraints/hru_1500_func.sdc``) with the period and bounds of
+  section 10.1 and release 1.1's arrangement otherwise.
+
+Everything else is that of release 1.1:
+
+* the function (the RTL with the ECO 1 change, checked by the same
+  testbench) and the netlist's instances and connections;
+* the outline, a core of 231.066 x 288.900 um and a die of 67,883 um2
+  against the limit of 67,900 um2;
+* the pins, the macro placement and the power grid (sections 7.2, 7.5 and
+  8.1);
+* the clock tree, whose buffers and gates keep their masters and wires. A
+  register that takes a faster twin changes the load on its leaf slightly,
+  so insertion and skew are measured again on the grade's layout;
+* ``pclk`` at 10 ns, both clocks at 5 ns in ``shift``, and the modes;
+* the port budgets of the neighbours, 320 ps in and 285 ps out on the pixel
+  ports and 5 ns each way on APB.
+
+The measured figures of the grade's layout are given in the targets table of
+the README and in the Leopon-HRU Per-Stage Slack Table, 1.5 GHz Grade.

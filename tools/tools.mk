@@ -184,7 +184,13 @@ POWER_SIM    = $(SIM) sim $(POWER_DIR)/netlist_sim.v $(CELL_MODELS) tb/fakeram7_
 $(POWER_DIR)/netlist_sim.v: $(POWER_DIR)/netlist.v
 	sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g; s/\bICGx2_ASAP7_75t_R\b/ICGx2_ASAP7_75t_L/g' $< > $@
 
-$(POWER_DIR)/workload.log: $(POWER_DIR)/netlist_sim.v $(BENCH_FILES) tests/cases/workload.in.hex
+# The plusargs are kept in a file of their own, renewed only when they
+# change, so that a run at another clock period is simulated again.
+$(POWER_DIR)/plusargs.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(POWER_PLUSARGS)' | cmp -s - $@ || echo '$(POWER_PLUSARGS)' > $@
+
+$(POWER_DIR)/workload.log: $(POWER_DIR)/netlist_sim.v $(BENCH_FILES) tests/cases/workload.in.hex $(POWER_DIR)/plusargs.txt
 	@rm -f $@
 	$(POWER_SIM) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	@grep -q '^BENCH PASS' $@.run || { tail -20 $@.run; echo "the workload run on the netlist did not pass"; exit 1; }

@@ -181,3 +181,30 @@ built     = "build/grade/hru_feeds.toml"
 start  = "build/eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
 reason = "the grade changes the Vt of release 1.1's cells in place, on its outline, pins, macro placement and grid, and adds, removes or moves none"
+
+# ===============================================================
+# Bounds on the frozen comparison
+# ===============================================================
+
+# The grade changes only Vt, so no cell or wire may change; the stage
+# changed 2,123 cells in run record grade_01, and the bound is that plus
+# about a tenth.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 2400
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0

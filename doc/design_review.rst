@@ -443,7 +443,8 @@ are listed below in the same form.
    * - S1
      - The stage table has no row for a clock-gate enable, though sign-off
        times them. The ``out_ready`` path into the skid buffer's gate
-       enable had +34.9 ps at 709 ps (run record release_1_0), so about -8 ps at
+       enable had +34.9 ps at 709 ps (Leopon-HRU Integration Notes, section
+       9), so about -8 ps at
        666 ps, and a gate's clock is early by its leaf's delay.
      - serious
      - The grade's stage table has a row for each class of gate enable
@@ -469,8 +470,11 @@ are listed below in the same form.
      - ``constraints/hru_1500_func.sdc`` sets the reset inputs' delay bound
        and the crossing bound at 666 ps, one period of the grade
        (section 10.1).
-     - run record release_1_3 (sign-off ``sdc`` and ``slack`` of
-       ``hru_1500``)
+     - The grade's constraints read against their clock: the reset bound
+       and the crossing bound equal the 666 ps period. Sign-off's ``sdc``
+       and ``exceptions`` checks of ``hru_1500`` (run record release_1_3)
+       read the bounds and their reasons but do not compare a bound with
+       the period, so a bound left at 709 ps would pass them too.
 
 The reset and scan cases that the requirements list are covered by the
 tests below. Bench runs are runs of the top-level testbench in the sign-off

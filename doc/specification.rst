@@ -1173,11 +1173,11 @@ for clock-to-output, enable logic and gate setup, where the same sum gave
 320 ps at 709 ps.
 
 The functional constraints bound the reset inputs and the crossings between
-``clk`` and ``pclk`` at one core period, now 666 ps. The reason they give is
-that such a path settles within one ``clk`` period, so that the edge counts
-of the Leopon-HRU Interface Specification (sections 4.4, 5 and 6.5) hold. A
-bound left at 709 ps would let a crossing land one ``clk`` edge later than
-those counts.
+``clk`` and ``pclk`` at one core period, now 666 ps, and give that as their
+reason. A path so bounded settles within one ``clk`` period, which the edge
+counts of the Leopon-HRU Interface Specification (sections 4.4, 5 and 6.5)
+take. A bound left at 709 ps would let a crossing land one ``clk`` edge
+later than those counts.
 
 The port register bar is 5% of the period or 30 ps, whichever is smaller
 (section 6.5). 5% of 666 ps is 33.3 ps, so 30 ps still applies. The 3 mW

@@ -76,8 +76,9 @@ All                        40,920       -33.9    1,130        746
 The SRAM pins (+49.4 ps), the line-store stages, s05 to s07, s25, s36 and
 the APB and settings registers met. The root gate's enable, from
 ``u_stripe.dp_enable``, missed by 8.1 ps and the skid gates' enables, from
-``out_ready``, by 8.4 ps, as section 9 of the plan expected from the
-+34.9 ps at 709 ps. The flow's timer on release 1.1's extraction read the
+``out_ready``, by 8.4 ps, as finding S1 of Leopon-HRU Design Review
+expected from the +34.9 ps at 709 ps (Leopon-HRU Integration Notes,
+section 9). The flow's timer on release 1.1's extraction read the
 same: -33.92 ps, 1,132 endpoints below 0 and 751 below -10 ps.
 
 3. Route
@@ -85,9 +86,9 @@ same: -33.92 ps, 1,132 endpoints below 0 and 751 below -10 ps.
 
 Only 1,130 of 40,920 endpoints missed, none by more than 34 ps, and the
 misses lay on paths of cells that still had a faster Vt at their own size:
-in release 1.1, 93,298 cells off the clock network have one. The plan's
-estimate of 11,000 more SLVT cells assumed that most paths near the worst
-would miss, and at 666 ps far fewer do. A Vt change at the same size keeps
+in release 1.1, 93,298 cells off the clock network have one. Most
+datapath stages start 18 to 34 ps short, but only in their worst few
+paths. A Vt change at the same size keeps
 every wire, the clock tree and its figures (insertion 344.6 ps at SS, port
 registers 16.9 ps apart, SRAM clock pins 14.8 ps from the mean), which the
 flow's own clock tree met in release 1.0 with 5.4 ps to spare on the cap.
@@ -179,12 +180,17 @@ passed: SLVT 7.46% of 100,175 cells (release 1.1 5.50%), stage spread
 (root), +3.9 (stage), +6.7 (skid) and +63.2 (SRAM), idle power 3.05% of
 full load at 1.5 GHz (1.888 of 61.943 mW at TT, both windows simulated at
 666 ps), fanout 25 and 20, insertion 344.6 ps, port registers 16.9 ps,
-SRAM pins 14.8 ps and clock-path transition 85.0 ps at SS, floorplan,
-reset and scan runs. Sign-off of the layout is in run record release_1_3.
+SRAM pins 14.8 ps and clock-path transition 85.0 ps at SS, the floorplan
+check and the scan run on the grade's DEF. The reset run is release 1.1's
+own: it simulates release 1.1's synthesized netlist with the reset bench's
+709 ps clock, which the grade does not change, since the stage changes no
+logic. Sign-off of the layout is in run record release_1_3.
 
 6. Not checked
 ==============
 
 Run c's figures were not used, since runs b and c ran at once into the
-same folder. The stage's timer and sign-off's are compared on the grade's
+same folder. The stage prints its misses after extraction but does not
+stop on them; the grade's layout had none, and sign-off judges every one.
+The reset simulation was not run at 666 ps or on the grade's netlist. The stage's timer and sign-off's are compared on the grade's
 layout in run record release_1_3, not here.

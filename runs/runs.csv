@@ -47,7 +47,7 @@ eco2_02c,2026-12-26,14246b0+,ECO 2 route,4.89,,2.24,,0,,,"as eco2_02b with no ne
 eco2_02d,2026-12-26,14246b0+,ECO 2 route,4.43,,-1.29,,196,,,"as eco2_02b with only the worst paths of endpoints below a floor (1,780 nets) and the clock network held (2,907 in all): 196 violations, three rounds sent 506, 1,440 and 1,756 cells back; stopped"
 eco2_02,2026-12-26,a7b6865,ECO 2 route,9.08,0,,0,,,,"the stage by hand in the working tree with make's inputs (20 min, 8 threads) and through make eco2 in the clean clone of signoff_06, the same final.def (MD5 63dd7596): 17,162 cells to their RVT twins at their own size (407 clock leaves), none added, removed or moved, no net routed again; flow timer at SS: worst 9.08 ps, 55 endpoints within 10 ps and 1,063 within 25 ps (start 9.08, 85, 785); no endpoint check below its floor, insertion 344.6 ps at SS; 33 rounds"
 signoff_06,2026-12-27,a7b6865,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN_JOBS=8 SIGNOFF_FLAGS=--record from a clean clone with the locked folder beside it, exit 0 after 7,639 s: SIGNOFF PASS hru (29 passed), SIGNOFF PASS hru_eco (30 passed), SIGNOFF OPEN hru_eco2 (29 passed, open only the power goal: 57.64 mW against 55.21); every own check passes on all three layouts; final.def bcbb7389, a379de38 and 63dd7596; ECO 2 layout +9.117 ps setup at SS and +3.399 ps hold at FF (release 1.1 +9.115, +3.399), insertion 344.6 ps at SS, no net rerouted, 17,162 cells resized"
-grade_01,2026-12-27,c143130,sign-off,-33.9,-15750,3.4,,,,,"release 1.1's final.def (a379de38) timed with the 1.5 GHz grade's configuration, signoff run --only slack,clocks -j 6: slack FAIL, 1,130 of 40,920 endpoints below 0 at SS (746 below -10 ps), worst s02 -33.9 ps, s32 -33.3, s27 -29.4; root gate enable -8.1 ps, skid gate enables -8.4 ps, stage gates +5.1, SRAM gates +62.6; hold +3.4 ps; clocks 16 of 16 passed; the Vt route taken on this measurement"
+grade_01,2026-12-27,c143130+,sign-off,-33.9,-15750,3.4,,,,,"release 1.1's final.def (a379de38) timed with the 1.5 GHz grade's configuration, signoff run --only slack,clocks -j 6: slack FAIL, 1,130 of 40,920 endpoints below 0 at SS (746 below -10 ps), worst s02 -33.9 ps, s32 -33.3, s27 -29.4; root gate enable -8.1 ps, skid gate enables -8.4 ps, stage gates +5.1, SRAM gates +62.6; hold +3.4 ps; clocks 16 of 16 passed; the Vt route taken on this measurement"
 grade_01a,2026-12-27,c143130+,grade Vt stage,0.44,,3.32,0,,,,"first version of flow/grade.tcl, uncommitted: 12 rounds in the flow's timer to +0.44 ps at SS with 2,148 cells changed; stopped at a report command after the rounds"
 grade_01b,2026-12-27,c143130+,grade Vt stage,0.44,,3.32,0,,,,"launching registers counted as 0 ps: two lane 0 s11 endpoints left at +0.44 and +2.24 ps with every cell of their paths SLVT"
 grade_01c,2026-12-27,c143130+,grade Vt stage,,,,,,,,"launching and capturing registers counted, parasitics read before the constraints; its log mixed with run b's, which ran into the same folder at the same time, so its figures were not used"

@@ -595,6 +595,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     break
   }
 }
+if {$pass_changes} {
+  error "grade: the last of $passes passes still changed $pass_changes cells"
+}
 
 # ===============================================================
 # Record
@@ -680,6 +683,19 @@ puts [format "grade: extracted, %d hold checks below their floor, %d registers o
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# A miss left after extraction stops the stage, so that no layout is
+# written that sign-off must reject.
+set setup_misses 0
+dict for {name pair} $final_slacks {
+  set setup [lindex $pair 0]
+  if {$setup ne "" && $setup < 0} {
+    incr setup_misses
+  }
+}
+if {$setup_misses || $hold_missed || $over} {
+  error "grade: after extraction $setup_misses endpoints below 0 in setup, $hold_missed hold checks below their floor, $over registers over the cap"
+}
 
 # ===============================================================
 # Fill and results

@@ -53,3 +53,5 @@ grade_01b,2026-12-27,c143130+,grade Vt stage,0.44,,3.32,0,,,,"launching register
 grade_01c,2026-12-27,c143130+,grade Vt stage,,,,,,,,"launching and capturing registers counted, parasitics read before the constraints; its log mixed with run b's, which ran into the same folder at the same time, so its figures were not used"
 grade_01d,2026-12-27,d7fef0b,grade Vt stage,2.50,0,3.32,0,,,,"the committed stage (make grade-layout, 8 threads): start -33.92 ps, 1,132 endpoints below 0; 2,123 cells to a faster twin at their size (1,855 logic LVT to SLVT, 207 scan flops), 6 held back by hold, none added, removed or moved, no wire changed; insertion 344.6 ps at SS; final.def c755dbe6"
 signoff_grade_01,2026-12-27,ef57bb2,sign-off,2.5,0,3.4,0,0,,100175,"signoff run signoff/hru_1500.toml -j 8 --release on the grade's layout in the working tree: SIGNOFF FAIL, 28 passed; power failed (the workload ran the bench at 709 ps), ir not run for want of power, record had no row; setup +2.547 ps SS, +94.0 TT, +136.4 FF, hold +14.4, +9.4, +3.4 ps; frozen 2,123 resized, 0 added, removed or moved, 0 nets rerouted; own checks all passed (SLVT 7.46%, idle 3.05% at 1.5 GHz, stage spread 26.7 ps)"
+signoff_grade_02,2026-12-27,0b83542,sign-off,,,,,,,,"signoff run signoff/hru_1500.toml --only power,ir -j 4 on the grade's layout with the workload at +period_ns=0.666: power 4 of 4 (117.48 mW at TT, 55.51 in the SRAMs, 61.97 in standard cells), ir 2 of 2 (10.1 mV, 1.44%)"
+signoff_grade_03,2026-12-27,3da6f05,sign-off,,,,,,,,"--only frozen,goals -j 2 on the grade's layout with the frozen bounds added: frozen 6 of 6, goals 5 of 8 (the five new bounds pass: 2,123 resized, 0 added, removed, moved, 0 nets rerouted; the three locked goals need figures of checks not run)"

@@ -190,7 +190,9 @@ logic. Sign-off of the layout is in run record release_1_3.
 ==============
 
 Run c's figures were not used, since runs b and c ran at once into the
-same folder. The stage prints its misses after extraction but does not
-stop on them; the grade's layout had none, and sign-off judges every one.
+same folder. The stage of the release commit printed its misses after
+extraction without stopping on them; the grade's layout had none. From
+commit c69a467 the stage stops on any such miss, and it rebuilt the same
+final.def (c755dbe6).
 The reset simulation was not run at 666 ps or on the grade's netlist. The stage's timer and sign-off's are compared on the grade's
 layout in run record release_1_3, not here.

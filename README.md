@@ -117,8 +117,7 @@ holds every generated file and may be a link to a cache folder.
 integration notes, ECO 1's plan, the design review and the per-stage slack
 tables of release 1.1 and of the grade. `runs/` holds the run table
 (`runs.csv`), the sign-off figures (`signoff.csv`) and a record of each run
-that decided something: the releases (`release_1_0`, `release_1_1`,
-`release_1_3`), ECO 1 (`eco_01`), ECO 2 (`eco2_01`, `eco2_02`) and the
+that decided something: the releases (`release_1_0`, `release_1_1`), ECO 1 (`eco_01`), ECO 2 (`eco2_01`, `eco2_02`) and the
 grade (`grade_01`).
 
 ## Tools

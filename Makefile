@@ -132,8 +132,9 @@ $(foreach step,$(CI_STEPS),$(if $(CI_NEEDS_$(step)),$(eval ci-step-$(step): $(ad
 # SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
-# Flags for one configuration alone, such as --release for the grade in a
-# run whose other configurations are not released
+# Flags for the grade's run alone, such as --release for the grade in a
+# run whose other configurations are not released. The command takes
+# --record and --release only in runs of their own.
 GRADE_SIGNOFF_FLAGS ?=
 
 # Runs the command on a configuration, then each own check.

@@ -452,7 +452,7 @@ are listed below in the same form.
        ``make grade-stage-table``, and the repair counts them.
      - Release 1.1 timed at 666 ps (run record grade_01: root gate -8.1 ps,
        skid gates -8.4 ps), then sign-off timing of ``hru_1500`` on the
-       grade's layout (run record release_1_3), and the gate enable rows of
+       grade's layout (run record signoff_07), and the gate enable rows of
        Leopon-HRU Per-Stage Slack Table, 1.5 GHz Grade
    * - S2
      - Release 1.2 is already the number of ECO 2, so a grade released as
@@ -472,7 +472,7 @@ are listed below in the same form.
        (section 10.1).
      - The grade's constraints read against their clock: the reset bound
        and the crossing bound equal the 666 ps period. Sign-off's ``sdc``
-       and ``exceptions`` checks of ``hru_1500`` (run record release_1_3)
+       and ``exceptions`` checks of ``hru_1500`` (run record signoff_07)
        read the bounds and their reasons but do not compare a bound with
        the period, so a bound left at 709 ps would pass them too.
 

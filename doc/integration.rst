@@ -555,7 +555,7 @@ The grade keeps release 1.1's clock buffers, gates and clock wires
 their leaves slightly. On the grade's layout sign-off's ``clocks`` check
 reads the mean register arrival of ``clk`` as 326.8 ps at SS, 245.9 ps at
 TT and 200.1 ps at FF, release 1.1's figures to within 0.1 ps (run record
-release_1_3), and the grade's Liberty views state the block's latency.
+signoff_07), and the grade's Liberty views state the block's latency.
 
 The top must time its own paths to and from the block's pixel pins again
 at 666 ps, with the grade's Liberty views in place of release 1.1's. Each

@@ -184,15 +184,15 @@ SRAM pins 14.8 ps and clock-path transition 85.0 ps at SS, the floorplan
 check and the scan run on the grade's DEF. The reset run is release 1.1's
 own: it simulates release 1.1's synthesized netlist with the reset bench's
 709 ps clock, which the grade does not change, since the stage changes no
-logic. Sign-off of the layout is in run record release_1_3.
+logic. Sign-off of the layout is in run record signoff_07.
 
 6. Not checked
 ==============
 
 Run c's figures were not used, since runs b and c ran at once into the
-same folder. The stage of the release commit printed its misses after
+same folder. The stage of commit 0b83542 printed its misses after
 extraction without stopping on them; the grade's layout had none. From
 commit c69a467 the stage stops on any such miss, and it rebuilt the same
-final.def (c755dbe6).
-The reset simulation was not run at 666 ps or on the grade's netlist. The stage's timer and sign-off's are compared on the grade's
-layout in run record release_1_3, not here.
+final.def (c755dbe6). The reset simulation was not run at 666 ps or on the
+grade's netlist. The stage's timer and sign-off's are compared on the
+grade's layout in run record signoff_07, not here.

@@ -22,27 +22,27 @@ control red, layout buffers grey), the SRAMs, the pins and M4 to M7.
 | 1.0 | 6850d4d | `make flow`: synthesis, floorplan, placement, clock tree, routing | SIGNOFF PASS hru |
 | 1.1 | 913ab28 | `make eco`: ECO 1, the `RECOVERED` register, on 1.0's routed layout, with clock-path transitions bounded to 100 ps | SIGNOFF PASS hru_eco |
 | 1.2 | not made | `make eco2`: ECO 2, power recovery by Vt swaps on 1.1's routed layout | SIGNOFF OPEN hru_eco2: the power goal alone |
-| 1.3 | not yet made | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | every check passed on its layout in runs signoff_grade_01 to 03; the release run is the one-commit `make signoff` of 0b83542 |
+| 1.3 | not made yet | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | whole sign-off at 0b83542 with `--record` (run signoff_07b, `runs/signoff_07`); release run not yet made |
 
-The verdicts of releases 1.0 to 1.2 are those of `make signoff` in a clean
-clone of commit a7b6865 with the locked files beside it (run signoff_06 of
-`runs/runs.csv`, record `runs/eco2_02`): release 1.0's and 1.1's final.def
-equal their release runs' (MD5 bcbb7389 and a379de38), and every own check
-passed. Release 1.2 is not made: ECO 2's layout holds every target of the
-specification but misses its own power goal, which stands in
-`signoff/pending`. The grade's layout (final.def c755dbe6) passed 28 checks
-of a whole sign-off run and the project's own checks (signoff_grade_01);
-its power workload then ran at 666 ps and power and drop passed
-(signoff_grade_02). Release 1.3 is made only by a whole release run, the
-one-commit `make signoff` of commit 0b83542 (`runs/grade_01`).
+The verdicts are those of `make signoff` in a clean clone of commit
+0b83542 with the locked files beside it (run signoff_07 of
+`runs/runs.csv`, record `runs/signoff_07`), which rebuilt every layout:
+release 1.0's and 1.1's final.def equal their release runs' (MD5 bcbb7389
+and a379de38), ECO 2's and the grade's their own (63dd7596 and c755dbe6),
+and every own check passed on all four layouts. The grade's run in that
+target was refused, since it asked for `--record` and `--release` at once;
+its whole sign-off ran next in the same clone with `--record` (run
+signoff_07b). Release 1.3 needs a release run against those recorded
+figures, which is the next step. Release 1.2 is not made: ECO 2's layout
+holds every target of the specification but misses its own power goal,
+which stands in `signoff/pending` (figures in `runs/eco2_02`).
 
 ## Targets and measured figures
 
-Figures of release 1.1 from run signoff_06, and of the grade from runs
-signoff_grade_01 and 02 (power and drop) and the own checks on its layout
-(`runs/grade_01`). The
-grade's limits are those of the specification with `clk` at 666 ps and
-3.2 mW a macro for the drop.
+Figures of release 1.1 from run signoff_07, and of the grade from run
+signoff_07b and the own checks of run signoff_07. The grade's limits are
+those of the specification with `clk` at 666 ps and 3.2 mW a macro for
+the drop.
 
 | Target | Limit | Release 1.1 | Grade (release 1.3) | Measured by |
 |---|---|---|---|---|
@@ -73,6 +73,9 @@ grade's limits are those of the specification with `clk` at 666 ps and
 
 ## Open
 
+* Release 1.3 is not made: the grade's release run, `signoff run
+  signoff/hru_1500.toml --release` on the rows that run signoff_07b
+  recorded, has not run.
 * ECO 2's power goal, 55.21 mW of standard-cell power at full load (5%
   below release 1.1), is missed: its layout reads 57.64 mW. The stage swaps
   cells to RVT at their own size only, since rerouting smaller sizes broke
@@ -104,7 +107,9 @@ with a line `N passed, N failed`.
 
 `make signoff` builds every layout from the RTL and runs the sign-off
 command and the project's own checks on each (`SIGNOFF_FLAGS=--release`
-for release runs, `GRADE_SIGNOFF_FLAGS` for the grade's run alone). Other
+for release runs, `GRADE_SIGNOFF_FLAGS` for the grade's run alone). The
+command takes `--record` and `--release` only in separate runs: figures
+are recorded and committed first. Other
 targets: `make flow`, `make views`, `make eco`, `make eco-views`, `make
 eco2`, `make eco2-views`, `make grade`, `make grade-views`, `make
 stage-table`, `make grade-stage-table` and
@@ -117,8 +122,9 @@ holds every generated file and may be a link to a cache folder.
 integration notes, ECO 1's plan, the design review and the per-stage slack
 tables of release 1.1 and of the grade. `runs/` holds the run table
 (`runs.csv`), the sign-off figures (`signoff.csv`) and a record of each run
-that decided something: the releases (`release_1_0`, `release_1_1`), ECO 1 (`eco_01`), ECO 2 (`eco2_01`, `eco2_02`) and the
-grade (`grade_01`).
+that decided something: the releases (`release_1_0`, `release_1_1`), ECO 1
+(`eco_01`), ECO 2 (`eco2_01`, `eco2_02`), the grade (`grade_01`) and the
+last one-commit sign-off (`signoff_07`).
 
 ## Tools
 

@@ -18,6 +18,25 @@ hru,setup_slack_ns,0.015552
 hru,synth_cells,93172
 hru,timed_endpoints,81767
 hru,wire_length_um,843982
+hru_1500,bench_full_end_ns,4300.09
+hru_1500,bench_full_start_ns,1391.77
+hru_1500,bench_idle_end_ns,7623.82
+hru_1500,bench_idle_start_ns,5523.82
+hru_1500,bench_latency_cycles,36
+hru_1500,bench_pixels_per_cycle,1.9964
+hru_1500,cell_area_um2,15917.3
+hru_1500,core_area_um2,66755
+hru_1500,die_area_um2,67882.8
+hru_1500,excepted_endpoints,624
+hru_1500,exceptions,14
+hru_1500,hold_slack_ns,0.003399
+hru_1500,max_delays_ns,3.166
+hru_1500,period_ns,0.666
+hru_1500,power_mw,117.478
+hru_1500,setup_slack_ns,0.002547
+hru_1500,synth_cells,91914
+hru_1500,timed_endpoints,82171
+hru_1500,wire_length_um,856200
 hru_eco,bench_full_end_ns,4300.09
 hru_eco,bench_full_start_ns,1391.77
 hru_eco,bench_idle_end_ns,7623.82

@@ -32,11 +32,18 @@ c755dbe6 (the grade), as in their earlier runs. Release 1.1's sign-off
 figures equal those of run signoff_06, and ECO 2's open item is still its
 power goal (57.64 mW against 55.21).
 
-The grade's whole sign-off then ran in the same clone with ``signoff run
-signoff/hru_1500.toml -j 10 --record`` (run signoff_07b), whose verdict is in the run table.
+The grade's whole sign-off then ran in the same clone on the same layout
+with ``signoff run signoff/hru_1500.toml -j 10 --record`` (run
+signoff_07b, 3,118 s to its last check) and passed::
+
+   SIGNOFF PASS hru_1500: 30 passed; not applicable: antenna, levels, faults, record
+
+Its ``record`` check wrote the grade's 19 main figures to
+``runs/signoff.csv``, among them setup +2.547 ps and hold +3.399 ps,
+117.478 mW of power at the grade's period and 82,171 timed endpoints.
 Release 1.3 is not made: its release run, ``signoff run
-signoff/hru_1500.toml --release`` against the recorded figures, is left
-for the next session, since it did not fit in this one.
+signoff/hru_1500.toml --release`` against the recorded figures, has not
+run yet.
 
 2. Earlier runs of the grade
 ============================
@@ -68,7 +75,8 @@ checks that the partial run left out and were not judged there.
 3. Figures of the grade
 =======================
 
-The main figures of the grade are listed below, from runs signoff_grade_01 to 03 and the own checks of run signoff_07.
+The main figures of the grade are listed below, from run signoff_07b, runs signoff_grade_02 and 03 (power and drop in
+detail, frozen bounds) and the own checks of run signoff_07.
 
 =====================================  =========================================
 Figure                                 Value

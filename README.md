@@ -22,7 +22,7 @@ control red, layout buffers grey), the SRAMs, the pins and M4 to M7.
 | 1.0 | 6850d4d | `make flow`: synthesis, floorplan, placement, clock tree, routing | SIGNOFF PASS hru |
 | 1.1 | 913ab28 | `make eco`: ECO 1, the `RECOVERED` register, on 1.0's routed layout, with clock-path transitions bounded to 100 ps | SIGNOFF PASS hru_eco |
 | 1.2 | not made | `make eco2`: ECO 2, power recovery by Vt swaps on 1.1's routed layout | SIGNOFF OPEN hru_eco2: the power goal alone |
-| 1.3 | not made yet | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | whole sign-off at 0b83542 with `--record` (run signoff_07b, `runs/signoff_07`); release run not yet made |
+| 1.3 | not made yet | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | SIGNOFF PASS hru_1500 at 0b83542 with `--record` (run signoff_07b); release run not yet made |
 
 The verdicts are those of `make signoff` in a clean clone of commit
 0b83542 with the locked files beside it (run signoff_07 of
@@ -31,9 +31,10 @@ release 1.0's and 1.1's final.def equal their release runs' (MD5 bcbb7389
 and a379de38), ECO 2's and the grade's their own (63dd7596 and c755dbe6),
 and every own check passed on all four layouts. The grade's run in that
 target was refused, since it asked for `--record` and `--release` at once;
-its whole sign-off ran next in the same clone with `--record` (run
-signoff_07b). Release 1.3 needs a release run against those recorded
-figures, which is the next step. Release 1.2 is not made: ECO 2's layout
+its whole sign-off ran next in the same clone with `--record` and gave
+SIGNOFF PASS hru_1500, 30 checks passed (run signoff_07b). Release 1.3
+needs a release run against those recorded figures, which is the next
+step. Release 1.2 is not made: ECO 2's layout
 holds every target of the specification but misses its own power goal,
 which stands in `signoff/pending` (figures in `runs/eco2_02`).
 

@@ -9,7 +9,7 @@ The 1.5 GHz grade closes release 1.1's function at 666 ps at SS. Release
 1.1's routed layout was first timed with the grade's limits and constraints
 (``constraints/hru_1500_func.sdc``), then the route was chosen, and the Vt
 stage ``flow/grade.tcl`` (``make grade``) was written and run four times.
-``make eco`` rebuilt release 1.0 and 1.1 in this session with their
+``make eco`` rebuilt release 1.0 and 1.1 before the runs below, with their
 released final.def files (MD5 bcbb7389 and a379de38).
 
 2. Release 1.1 at 666 ps

@@ -41,9 +41,8 @@ signoff_07b, 3,118 s to its last check) and passed::
 Its ``record`` check wrote the grade's 19 main figures to
 ``runs/signoff.csv``, among them setup +2.547 ps and hold +3.399 ps,
 117.478 mW of power at the grade's period and 82,171 timed endpoints.
-Release 1.3 is not made: its release run, ``signoff run
-signoff/hru_1500.toml --release`` against the recorded figures, has not
-run yet.
+The release run against the recorded figures followed and made release
+1.3 (run record release_1_3).
 
 2. Earlier runs of the grade
 ============================
@@ -115,8 +114,6 @@ power come from the workload run with the bench's clock at 666 ps.
 
 4. Not checked
 ==============
-
-The grade's release run was not made (section 1).
 
 SRAM timing and power rest on the macro's typical-only view and are
 estimates. The clock-path transition limit is judged by the project's clock

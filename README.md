@@ -22,7 +22,7 @@ control red, layout buffers grey), the SRAMs, the pins and M4 to M7.
 | 1.0 | 6850d4d | `make flow`: synthesis, floorplan, placement, clock tree, routing | SIGNOFF PASS hru |
 | 1.1 | 913ab28 | `make eco`: ECO 1, the `RECOVERED` register, on 1.0's routed layout, with clock-path transitions bounded to 100 ps | SIGNOFF PASS hru_eco |
 | 1.2 | not made | `make eco2`: ECO 2, power recovery by Vt swaps on 1.1's routed layout | SIGNOFF OPEN hru_eco2: the power goal alone |
-| 1.3 | not made yet | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | SIGNOFF PASS hru_1500 at 0b83542 with `--record` (run signoff_07b); release run not yet made |
+| 1.3 | 75511bc | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | SIGNOFF PASS hru_1500 |
 
 The verdicts are those of `make signoff` in a clean clone of commit
 0b83542 with the locked files beside it (run signoff_07 of
@@ -32,9 +32,10 @@ and a379de38), ECO 2's and the grade's their own (63dd7596 and c755dbe6),
 and every own check passed on all four layouts. The grade's run in that
 target was refused, since it asked for `--record` and `--release` at once;
 its whole sign-off ran next in the same clone with `--record` and gave
-SIGNOFF PASS hru_1500, 30 checks passed (run signoff_07b). Release 1.3
-needs a release run against those recorded figures, which is the next
-step. Release 1.2 is not made: ECO 2's layout
+SIGNOFF PASS hru_1500, 30 checks passed (run signoff_07b). The release
+run against those recorded figures, at commit 75511bc on the same layout,
+gave SIGNOFF PASS hru_1500 and made release 1.3 (record
+`runs/release_1_3`). Release 1.2 is not made: ECO 2's layout
 holds every target of the specification but misses its own power goal,
 which stands in `signoff/pending` (figures in `runs/eco2_02`).
 
@@ -74,9 +75,6 @@ the drop.
 
 ## Open
 
-* Release 1.3 is not made: the grade's release run, `signoff run
-  signoff/hru_1500.toml --release` on the rows that run signoff_07b
-  recorded, has not run.
 * ECO 2's power goal, 55.21 mW of standard-cell power at full load (5%
   below release 1.1), is missed: its layout reads 57.64 mW. The stage swaps
   cells to RVT at their own size only, since rerouting smaller sizes broke
@@ -123,7 +121,8 @@ holds every generated file and may be a link to a cache folder.
 integration notes, ECO 1's plan, the design review and the per-stage slack
 tables of release 1.1 and of the grade. `runs/` holds the run table
 (`runs.csv`), the sign-off figures (`signoff.csv`) and a record of each run
-that decided something: the releases (`release_1_0`, `release_1_1`), ECO 1
+that decided something: the releases (`release_1_0`, `release_1_1`,
+`release_1_3`), ECO 1
 (`eco_01`), ECO 2 (`eco2_01`, `eco2_02`), the grade (`grade_01`) and the
 last one-commit sign-off (`signoff_07`).
 

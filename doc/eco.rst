@@ -74,10 +74,10 @@ No count can follow the output-side rule in these cases and still travel in
 the same snapshot as ``FRAMES``, because that snapshot can reach ``pclk``
 before the last results leave or the reset arrives.
 
-``FRAMES`` and ``RECOVERED`` are read by two transfers, and a snapshot can
-arrive between them. Software that needs a matching pair reads ``FRAMES``,
-then ``RECOVERED``, then ``FRAMES`` again, and repeats while the two
-``FRAMES`` values differ.
+``FRAMES`` and ``RECOVERED`` are read by two transfers, and a snapshot or a
+reset can fall between them. The Leopon-HRU Interface Specification,
+section 5, gives the reading that returns the two values of one frame and
+when it does.
 
 3. RTL
 ======

@@ -89,10 +89,11 @@ Marker       Input pair                        Output pair
 ``*_eof``    last pair of the frame            last center pair of the frame
 ===========  ================================  =====================================
 
-The output markers are not the input markers delayed. The block derives them
-from the position of each center and sends them with its result. Results
-leave in the input order and pairing, one output pair for each input pair,
-and the frame ends with the ``out_eof`` pair.
+The stripe controller derives each output marker from the position of its
+center and delays it with the center's result by the pipeline's fixed count,
+so the output markers follow the frame geometry, not the input markers.
+Results leave in the input order and pairing, one output pair for each input
+pair, and the frame ends with the ``out_eof`` pair.
 
 With ``out_ready`` high and no pause in the input, the result of a center
 leaves 36 cycles after the pair that completes its 5x5 window was taken, the
@@ -102,8 +103,9 @@ register), and the block keeps every result until it is taken.
 
 ``in_ready`` is low for one cycle after each line (two when the stripe is two
 pixels wide) and for two flush rows after each frame, which take
-2 x (W/2 + 1) cycles at stripe width W. A stripe of 1,024 pixels therefore
-runs at 1.996 pixels a cycle, and the flush must fall in vertical blanking.
+2 x (W/2 + 1) cycles at stripe width W (6 when W = 2). A stripe of 1,024
+pixels therefore runs at 1.996 pixels a cycle, and the flush must fall in
+vertical blanking.
 ``in_ready`` is also low between frames while new settings are loaded and
 around a core reset. A marker in the wrong place is reported in the status
 register and does not change the frame geometry. Pairs that arrive before

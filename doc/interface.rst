@@ -28,6 +28,11 @@ Clock      Use                                 ``func``      ``shift``
 ``pclk``   APB slave, register file            10 ns         5 ns
 =========  ==================================  ============  ===========
 
+In ``func`` ``pclk`` runs at 10 ns. ``clk`` can run slower than its rated
+period (709 ps, 666 ps in the 1.5 GHz grade of the Leopon-HRU Highlight
+Recovery Unit specification, section 10) while five ``clk`` periods are
+shorter than one ``pclk`` period (section 6.3).
+
 In ``func`` both ``scan_en`` and ``scan_mode`` are low. In ``shift`` both are
 high.
 
@@ -90,9 +95,12 @@ and ready are both high. The geometry, the markers, the pad and flush
 advances and the latency are given in the Leopon-HRU Highlight Recovery Unit
 specification, sections 2 and 4.
 
-``in_ready`` is low in the following cases:
+``in_ready`` is low in the following cases, and high otherwise:
 
 * during pad and flush advances,
+* when the advance enable will be low at the next edge, because
+  ``out_ready`` holds results back (Leopon-HRU Highlight Recovery Unit
+  specification, section 4.6),
 * between frames while a settings load is waiting or in progress
   (section 4.3),
 * from one ``clk`` edge before the core logic enters reset until the core
@@ -248,8 +256,11 @@ the end of step 5. The hold set is read by the core only between steps 2 and
 The core loads a waiting hold set only between frames, after the flush of the
 previous frame and with the pipeline drained, or after a core reset. While a
 load is waiting at that point, ``in_ready`` stays low until the load is done.
-If an APB reset withdraws the request first, the core keeps its settings and
-raises ``in_ready`` again without a load.
+The pipeline is drained when the last token of the previous frame has
+reached the output register or the skid buffer; results that ``out_ready``
+holds there do not delay the load. If an APB reset withdraws the request
+first, the core keeps its settings and raises ``in_ready`` again without a
+load.
 A frame is processed entirely with the settings that were loaded before its
 ``in_sof`` pair was accepted.
 
@@ -310,7 +321,8 @@ that ``out_ready`` still holds back, and those that a core reset discards, as
 ``FRAMES`` and ``RECOVERED`` are read by two transfers, and a snapshot can
 arrive between them. Software that needs the two values of one frame reads
 ``FRAMES``, ``RECOVERED`` and ``FRAMES`` again, and repeats while the two
-``FRAMES`` values differ.
+``FRAMES`` values differ. The pair belongs to one frame only if no reset of
+either domain falls between the reads.
 
 The bounds below hold with both domains out of reset.
 
@@ -320,8 +332,11 @@ Interval                                                  Bound
 Marker error or frame end to ``STATUS`` or ``FRAMES``     at most 16 ``pclk`` cycles
 ========================================================  ==========================
 
-A testbench can therefore check ``STATUS`` and ``FRAMES`` after waiting
-16 ``pclk`` cycles from the last event.
+For an event during an APB reset, or one whose snapshot waits through it,
+the bound counts from the first ``pclk`` edge at which ``apb_ready`` is high
+again. A testbench can therefore check ``STATUS`` and ``FRAMES`` after
+waiting 16 ``pclk`` cycles from the last event, or from ``apb_ready`` rising
+after an APB reset.
 
 6. Resets
 =========
@@ -333,8 +348,9 @@ A testbench can therefore check ``STATUS`` and ``FRAMES`` after waiting
 domain's clock. The synchronizer samples the reset input with two flops,
 which form the metastability stage. Two further flops give the domain's reset
 and its port ready. Assertion and release are both synchronous, and no
-asynchronous reset flop is used. Each clock must run while its reset is
-asserted.
+asynchronous reset flop is used. Both clocks must run while either reset is
+asserted (section 6.5). Outside the resets either clock can stop, and each
+handshake resumes when the clock runs again.
 
 The table below gives the edge of the domain clock after which each output
 changes, counted from the first edge after the reset input changes. The first
@@ -453,6 +469,10 @@ Reset        Minimum low time     ``clk`` cycles      ``pclk`` cycles
 ``rst_n``    45.4 ns              64                  4.6
 ``presetn``  60.0 ns              85                  6
 ===========  ===================  ==================  ==================
+
+The cycle counts are those at 709 ps and 10 ns. With ``clk`` slower
+(section 1), ``rst_n`` is held low for the longer of 45.4 ns and 64 ``clk``
+cycles, and ``presetn`` for 6 ``pclk`` cycles.
 
 A reset input that is low for n cycles of its own clock is seen as reset by
 the logic on at least n - 1 consecutive edges, because the first and the last

@@ -49,10 +49,11 @@ Pixels arrive on a valid/ready stream as pairs: lane 0 holds the even column
 and lane 1 the odd column of the same row. A pair transfers on a rising edge of
 ``clk`` at which ``in_valid`` and ``in_ready`` are both high. ``in_sof`` marks
 the first pair of a frame, ``in_eol`` the last pair of each line and
-``in_eof`` the last pair of the frame. Results leave on the output stream in
-the same order and with the same pairing. ``out_sof``, ``out_eol`` and
-``out_eof`` mark the output pairs of the frame's first center, of each line's
-last center pair and of the frame's last center pair.
+``in_eof`` the last pair of the frame. Until a pair is taken, the source can
+drop ``in_valid`` or change the pair and its markers. Results leave on the
+output stream in the same order and with the same pairing. ``out_sof``,
+``out_eol`` and ``out_eof`` mark the output pairs of the frame's first
+center, of each line's last center pair and of the frame's last center pair.
 
 The stripe width W is the programmed ``WIDTH``. A line holds W/2 pairs. The
 frame height H is not programmed. The frame ends with the line whose last pair
@@ -78,8 +79,8 @@ Each advance brings one slot into the input register:
   2/LANES pad slots (one with two lanes), and one more when W = 2. A pad is
   column pair p = W/2 (and W/2 + 1) and holds no pixels;
 * a flush slot: after the last line of a frame the controller inserts two
-  flush rows, rows H and H+1, each of W/2 pair slots and its pad. Flush rows
-  hold no pixels;
+  flush rows, rows H and H+1, each of W/2 pair slots and the pads of a line.
+  Flush rows hold no pixels;
 * an empty slot, when none of these is available. An empty slot completes no
   center, makes no line-store access and does not move the window's column
   history.
@@ -368,8 +369,8 @@ taken, and the two flush rows follow.
 
 Between frames the controller waits for ``in_sof``. Pairs that arrive while it
 waits are accepted and discarded, produce no output, pad or flush, and set
-``STATUS.SOF_MISSING``. The pair that carries ``in_sof`` starts the frame as
-row 0, pair 0.
+``STATUS.SOF_MISSING`` and no other status bit. The pair that carries
+``in_sof`` starts the frame as row 0, pair 0.
 
 4.2 Marker errors
 -----------------
@@ -449,7 +450,7 @@ e+1. The two skid entries hold them, and no result is lost or repeated. With
 ``out_ready`` held high the occupancy settles at two and one result leaves
 every cycle.
 
-``in_ready`` is a register output. It is high only when the advance enable
+``in_ready`` is a register output. It is high exactly when the advance enable
 will be high at the next edge, the controller expects an input pair (not a
 pad, flush or settings load) and the core is not in reset, so every pair that
 is taken enters the input register on that edge.
@@ -567,7 +568,9 @@ the clock while ``scan_en`` is high, so all chains shift in ``shift``.
 Datapath registers have no reset. Control registers use the synchronized
 reset synchronously. No register has an asynchronous reset, since the scan
 flops have none. The reset synchronizers sample their reset input like any
-other asynchronous input and are kept out of the scan chains.
+other asynchronous input. Their flops are in the scan chains like other
+registers, no chain ends on a first stage, and ``scan_mode`` holds their
+outputs inactive.
 
 6.4 Resets
 ----------

@@ -105,8 +105,10 @@ proc scan_is_first_stage {inst} {
 # ===============================================================
 
 # Every plain rising-edge flop becomes the scan flop of the same
-# drive. Asynchronous reset flops (the reset synchronizers) have no
-# scan twin and stay out of the chains.
+# drive, the flops of the reset synchronizers included, so they join
+# the chains like other registers. An asynchronous reset flop has no
+# scan twin and would stay out of the chains; synthesis uses none, and
+# any other flop without a twin stops the step.
 proc scan_replace_flops {} {
   global scan_flop_map
   set block   [ord::get_db_block]

@@ -59,3 +59,4 @@ signoff_07,2026-12-27,0b83542,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN
 signoff_07b,2026-12-27,0b83542,sign-off,2.5,0,3.4,0,0,,100175,"signoff run signoff/hru_1500.toml -j 10 --record in the clone of signoff_07 on the grade's layout (final.def c755dbe6): SIGNOFF PASS hru_1500, 30 passed; setup +2.547 ps SS, +94.0 TT, +136.4 FF, hold +14.4, +9.4, +3.4 ps; power 117.48 mW at TT with the bench at 666 ps; 19 figures recorded in runs/signoff.csv; the release run is still to be made"
 release_1_3,2026-12-27,75511bc,sign-off,2.5,0,3.4,0,0,,100175,"signoff run signoff/hru_1500.toml -j 10 --release on the grade's layout (final.def c755dbe6) against the figures of signoff_07b: SIGNOFF PASS hru_1500: 31 passed; not applicable: antenna, levels, faults; views by make grade-views"
 flow_27,2026-12-27,ec85360,flow,,,,,,,,"make flow from synthesis on a new build folder with the scan step's corrected comment (13 min, wall): final.def bcbb7389, the same as release 1.0; the eight flops of u_core_reset and u_apb_reset are SDFH scan flops with SI connected, and no DFFASR cell is in the layout (read from final.def and final.v)"
+signoff_08,2026-12-28,ac13ae8,sign-off,9.1,0,3.4,0,0,,,"make signoff SIGNOFF_RUN_JOBS=8 from a clean clone with the locked folder beside it, no record or release flag, exit 0 after 16,849 s: SIGNOFF PASS hru (30 passed), SIGNOFF PASS hru_eco (31 passed), SIGNOFF OPEN hru_eco2 (30 passed, open only its power goal, 57.636 mW), SIGNOFF PASS hru_1500 (31 passed); record passed in all four; every own check passed on all four layouts; final.def bcbb7389, a379de38, 63dd7596, c755dbe6; the grade's and ECO 2's stages and views built by make grade grade-views eco2 eco2-views in the same clone while hru_eco's sign-off ran"

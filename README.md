@@ -25,19 +25,16 @@ control red, layout buffers grey), the SRAMs, the pins and M4 to M7.
 | 1.3 | 75511bc | `make grade`: the 1.5 GHz grade, faster Vt twins at their own size on 1.1's routed layout, at 666 ps | SIGNOFF PASS hru_1500 |
 
 The verdicts are those of `make signoff` in a clean clone of commit
-0b83542 with the locked files beside it (run signoff_07 of
-`runs/runs.csv`, record `runs/signoff_07`), which rebuilt every layout:
-release 1.0's and 1.1's final.def equal their release runs' (MD5 bcbb7389
-and a379de38), ECO 2's and the grade's their own (63dd7596 and c755dbe6),
-and every own check passed on all four layouts. The grade's run in that
-target was refused, since it asked for `--record` and `--release` at once;
-its whole sign-off ran next in the same clone with `--record` and gave
-SIGNOFF PASS hru_1500, 30 checks passed (run signoff_07b). The release
-run against those recorded figures, at commit 75511bc on the same layout,
-gave SIGNOFF PASS hru_1500 and made release 1.3 (record
-`runs/release_1_3`). Release 1.2 is not made: ECO 2's layout
-holds every target of the specification but misses its own power goal,
-which stands in `signoff/pending` (figures in `runs/eco2_02`).
+ac13ae8 with the locked files beside it (run signoff_08 of
+`runs/runs.csv`, record `runs/signoff_08`), which rebuilt every layout
+and gave all four verdicts in one run: the four final.def files equal
+those of the release runs and of ECO 2's runs (MD5 bcbb7389, a379de38,
+63dd7596 and c755dbe6), the record check passed in each configuration,
+and every own check passed on all four layouts. The release runs were
+made on the same layouts, release 1.3's at commit 75511bc (record
+`runs/release_1_3`). Release 1.2 is not made: ECO 2's layout holds every
+target of the specification but misses its own power goal, which stands
+in `signoff/pending` (figures in `runs/eco2_02`).
 
 ## Targets and measured figures
 

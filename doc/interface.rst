@@ -348,9 +348,10 @@ after an APB reset.
 domain's clock. The synchronizer samples the reset input with two flops,
 which form the metastability stage. Two further flops give the domain's reset
 and its port ready. Assertion and release are both synchronous, and no
-asynchronous reset flop is used. Both clocks must run while either reset is
-asserted (section 6.5). Outside the resets either clock can stop, and each
-handshake resumes when the clock runs again.
+asynchronous reset flop is used. Apart from power-up, before the clocks first
+run, both clocks must run while either reset is asserted (section 6.5).
+Outside the resets either clock can stop, and each handshake resumes when the
+clock runs again.
 
 The table below gives the edge of the domain clock after which each output
 changes, counted from the first edge after the reset input changes. The first

@@ -121,7 +121,7 @@ tables of release 1.1 and of the grade. `runs/` holds the run table
 that decided something: the releases (`release_1_0`, `release_1_1`,
 `release_1_3`), ECO 1
 (`eco_01`), ECO 2 (`eco2_01`, `eco2_02`), the grade (`grade_01`) and the
-last one-commit sign-off (`signoff_07`).
+one-commit sign-offs (`signoff_07`, and `signoff_08`, the last).
 
 ## Tools
 
